@@ -1,0 +1,25 @@
+// SRAM wrapper, 64 words of 256 bits
+
+module tte_sram_64x256 (
+  input  wire         clk,
+  input  wire         scan_en,
+  input  wire         enable,
+  input  wire         write,
+  input  wire [5:0]  address,
+  input  wire [255:0] write_data,
+  output wire [255:0] read_data
+);
+
+  // Hold the macro disabled in scan shift
+  wire macro_enable = enable & ~scan_en;
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
