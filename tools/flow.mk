@@ -1,0 +1,65 @@
+# Tool rules: synthesis by gatesyn, layout by laypnr, equivalence by eqcheck
+
+GATESYN_VERSION := $(shell gatesyn --version)
+LAYPNR_VERSION := $(shell laypnr --version)
+EQCHECK_VERSION := $(shell eqcheck --version)
+LAYPNR := laypnr -threads $(THREADS) -no_splash -exit
+LIBRARY_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_64x21
+
+# Synthesis
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc constraints/crossings.sdc,$(GATESYN_VERSION) $(HEADER_BYTES) $(RTL))
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth
+	@mkdir -p $(BUILD)/1_synth $(BUILD)/logs
+	@echo "Synthesizing $(DESIGN)$(if $(HEADER_BYTES), at HEADER_BYTES=$(HEADER_BYTES))"
+	DESIGN_TOP=$(DESIGN) DESIGN_SOURCES="$(RTL)" DESIGN_SDC=constraints/func.sdc HEADER_BYTES=$(HEADER_BYTES) \
+	SYNTH_DIR=$(BUILD)/1_synth THREADS=$(THREADS) gatesyn tools/synth.tcl 2>&1 | tee $(BUILD)/logs/1_synth.log
+	cp $(BUILD)/1_synth/$(DESIGN).v $@
+
+# Layout stages, each from the database of the one before
+define layout_stage
+$(BUILD)/stamps/$(1): $(3) FORCE
+	$$(call stamp,$(3) flow/$(2).tcl flow/settings.tcl $(4),$(LAYPNR_VERSION))
+
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "Running stage $(1)"
+	$(LAYPNR) -log $(BUILD)/logs/$(1).log flow/$(2).tcl > /dev/null || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+CHECKED_CONSTRAINTS := constraints/func.sdc constraints/crossings.sdc flow/read_constraints.tcl
+$(eval $(call layout_stage,2_floorplan,floorplan,$(BUILD)/1_synth.v,$(CHECKED_CONSTRAINTS) flow/power_grid.tcl))
+$(eval $(call layout_stage,3_scan_swap,scan_swap,$(BUILD)/2_floorplan.odb,))
+$(eval $(call layout_stage,4_global_place,global_place,$(BUILD)/3_scan_swap.odb,$(CHECKED_CONSTRAINTS) flow/checks.tcl))
+$(eval $(call layout_stage,5_scan_chains,scan_chains,$(BUILD)/4_global_place.odb,$(CHECKED_CONSTRAINTS)))
+$(eval $(call layout_stage,6_detail_place,detail_place,$(BUILD)/5_scan_chains.odb,$(CHECKED_CONSTRAINTS) flow/checks.tcl))
+
+# Equivalence of a layout stage's netlist to the RTL, by default the last. The checker refuses links and
+# inputs in its own folder, so it runs in the real folder behind the build link with its inputs one below.
+EQCHECK_STAGE ?= 6_detail_place
+EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
+EQCHECK_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,$(LIBRARY_DIR)/asap7sc7p5t_$(group))) \
+	$(foreach macro,$(MACROS),$(LIBRARY_DIR)/$(macro).lib)
+
+$(BUILD)/stamps/eqcheck: $(BUILD)/$(EQCHECK_STAGE).odb FORCE
+	$(call stamp,$(RTL) $(BUILD)/$(EQCHECK_STAGE).v $(BUILD)/1_synth.v tools/eqcheck.yaml,$(GATESYN_VERSION) $(EQCHECK_VERSION) $(HEADER_BYTES))
+
+equivalence: $(BUILD)/eqcheck/passed
+
+$(BUILD)/eqcheck/passed: $(BUILD)/stamps/eqcheck
+	@test -n "$(realpath $(BUILD))" || { echo "Error: $(BUILD) does not resolve to a folder"; exit 1; }
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	@echo "Writing the reference without the scan outputs"
+	gatesyn ref --top $(DESIGN) $(if $(HEADER_BYTES),-G HEADER_BYTES=$(HEADER_BYTES)) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+		--remove-port scan_out --findings $(EQCHECK_DIR)/in/reference.findings -o $(EQCHECK_DIR)/in/reference.v $(RTL)
+	cp -r $(BUILD)/1_synth/stages $(EQCHECK_DIR)/in/stages
+	@echo "Taking the scan outputs off a copy of the $(EQCHECK_STAGE) netlist"
+	perl -0pe 's/,\s*scan_out\);/);/; s/\boutput \[15:0\] scan_out;/wire [15:0] scan_out;/' \
+		$(BUILD)/$(EQCHECK_STAGE).v > $(EQCHECK_DIR)/in/netlist.v
+	sed -e "s|@LIBRARIES@|$(subst $(space),$(comma) ,$(foreach library,$(EQCHECK_LIBS),'$(library)'))|" tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	@echo "Proving the $(EQCHECK_STAGE) netlist equal to the RTL"
+	cd $(EQCHECK_DIR) && eqcheck --config job.yaml
+	touch $@
