@@ -1,0 +1,45 @@
+# Psaltery-TTE build
+
+DESIGN := psaltery_tte
+HEADER_BYTES ?=
+THREADS ?= 4
+RTL ?= $(sort $(wildcard rtl/*.v))
+BUILD := build
+comma := ,
+space := $(subst ,, )
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan_swap global_place scan_chains detail_place picture equivalence clean FORCE
+
+all: detail_place picture
+
+# Rebuild a stage only when the content of its inputs changes. Each stage has a stamp that holds a
+# digest of its inputs and the tool's version, and the stamp is rewritten only when the digest moves.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $@) changed"; fi
+endef
+
+include tools/flow.mk
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan_swap: $(BUILD)/3_scan_swap.odb
+global_place: $(BUILD)/4_global_place.odb
+scan_chains: $(BUILD)/5_scan_chains.odb
+detail_place: $(BUILD)/6_detail_place.odb
+picture: $(BUILD)/6_detail_place.png
+
+# Draw the placed layout
+$(BUILD)/stamps/picture: $(BUILD)/6_detail_place.odb FORCE
+	$(call stamp,$(BUILD)/6_detail_place.def flow/picture.tcl,$(shell openroad -version))
+
+$(BUILD)/6_detail_place.png: $(BUILD)/stamps/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_detail_place.def openroad -no_splash -exit flow/picture.tcl
+
+clean:
+	rm -rf $(BUILD)/*

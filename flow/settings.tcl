@@ -1,0 +1,38 @@
+# Views and settings shared by every stage
+
+set platform $::env(PLATFORM_DIR)
+set design psaltery_tte
+set build build
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_64x21}
+
+# Read the technology, cells and macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+
+# Read the slow corner, LVT ahead of SLVT
+foreach vt {LVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+
+# Read the boundary driver named by the constraints
+read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# Bar cells without a scan twin, the platform's weak cells and the boundary library
+set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Read the wire values, and give M8 and M9 the extraction rules' resistance
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
