@@ -1,0 +1,151 @@
+// Parse tables
+
+module tte_parse_tables (
+  input  wire               clk,
+  input  wire               reset,
+  input  wire               access_request,
+  input  wire               access_write,
+  input  wire [15:0]        access_address,
+  input  wire [31:0]        access_write_data,
+  input  wire               walker_busy,
+  output wire               parse_enable,
+  output wire [16*32-1:0]   profiles,
+  output wire [6*8*64-1:0]  level_entries,
+  output reg                parse_access_done,
+  output reg  [31:0]        parse_access_read_data
+);
+
+  // Decode the address
+  wire       control_select = access_address[15:2] == 14'h0040;
+  wire       status_select = access_address[15:2] == 14'h0041;
+  wire       profile_select = access_address[15:6] == 10'h008;
+  wire       entry_range = access_address[15:9] == 7'h02;
+  wire       entry_select = entry_range & (access_address[8:6] < 3'd6);
+  wire [3:0] profile_index = access_address[5:2];
+  wire [5:0] entry_index = access_address[8:3];
+  wire       word_select = access_address[2];
+  wire       owned = control_select | status_select | profile_select | entry_range;
+
+  // Serve each request once
+  reg  served;
+  reg  control_enable;
+  reg  write_refused;
+  wire table_write = access_write & (profile_select | entry_select);
+  wire pending = access_request & ~served & owned & ~reset;
+  wire wait_for_walker = table_write & ~control_enable & walker_busy;
+  wire complete = pending & ~wait_for_walker;
+  wire refuse = complete & table_write & control_enable;
+  wire table_update = complete & table_write & ~control_enable;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      served <= 1'b0;
+    end else if (!access_request) begin
+      served <= 1'b0;
+    end else if (complete) begin
+      served <= 1'b1;
+    end
+  end
+
+  // Write CTRL and PARSE_STATUS
+  always @(posedge clk) begin
+    if (reset) begin
+      control_enable <= 1'b0;
+    end else if (complete & access_write & control_select) begin
+      control_enable <= access_write_data[0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      write_refused <= 1'b0;
+    end else if (refuse) begin
+      write_refused <= 1'b1;
+    end else if (complete & access_write & status_select & access_write_data[0]) begin
+      write_refused <= 1'b0;
+    end
+  end
+
+  assign parse_enable = control_enable;
+
+  // Write the profiles
+  reg [16*32-1:0] profile_table;
+
+  genvar t;
+  generate
+    for (t = 0; t < 16; t = t + 1) begin : gen_profile
+      always @(posedge clk) begin
+        if (reset) begin
+          profile_table[32*t +: 32] <= 32'd0;
+        end else if (table_update & profile_select & (profile_index == t)) begin
+          profile_table[32*t +: 32] <= access_write_data;
+        end
+      end
+    end
+  endgenerate
+
+  assign profiles = profile_table;
+
+  // Write the level entries
+  genvar i;
+  generate
+    for (i = 0; i < 48; i = i + 1) begin : gen_entry
+      reg [31:0] match_word;
+      reg [11:0] type_word;
+      reg        valid;
+      wire       selected = table_update & entry_select & (entry_index == i);
+
+      always @(posedge clk) begin
+        if (selected & ~word_select) begin
+          match_word <= access_write_data;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (selected & word_select) begin
+          type_word <= access_write_data[11:0];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (reset) begin
+          valid <= 1'b0;
+        end else if (selected & word_select) begin
+          valid <= access_write_data[31];
+        end
+      end
+
+      assign level_entries[64*i +: 64] = {valid, 19'd0, type_word, match_word};
+    end
+  endgenerate
+
+  // Read the addressed word
+  reg [31:0] read_word;
+
+  always @* begin
+    read_word = 32'd0;
+    if (control_select) begin
+      read_word = {31'd0, control_enable};
+    end else if (status_select) begin
+      read_word = {31'd0, write_refused};
+    end else if (profile_select) begin
+      read_word = profile_table[32*profile_index +: 32];
+    end else if (entry_select) begin
+      read_word = level_entries[64*entry_index + 32*word_select +: 32];
+    end
+  end
+
+  // Answer on the access bus
+  always @(posedge clk) begin
+    if (reset) begin
+      parse_access_done <= 1'b0;
+    end else begin
+      parse_access_done <= complete;
+    end
+  end
+
+  always @(posedge clk) begin
+    parse_access_read_data <= (complete & ~access_write) ? read_word : 32'd0;
+  end
+
+endmodule
