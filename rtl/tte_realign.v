@@ -291,13 +291,18 @@ module tte_realign (
   // Output registers
   wire output_clk;
 
+  // Reset tlast with tvalid so that no control output is unknown after reset
   always @(posedge clk) begin
     if (reset) begin
       cls_tvalid <= 1'b0;
+      cls_tlast <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       cls_tvalid <= ~output_free | skid_valid | stage_fire;
       skid_valid <= skid_valid_next;
+      if (output_load) begin
+        cls_tlast <= skid_valid ? skid_last : shift_last;
+      end
     end
   end
 
@@ -311,7 +316,6 @@ module tte_realign (
   always @(posedge output_clk) begin
     cls_tdata <= skid_valid ? skid_data : shift_data;
     cls_tkeep <= skid_valid ? skid_keep : shift_keep;
-    cls_tlast <= skid_valid ? skid_last : shift_last;
     cls_tuser <= skid_valid ? skid_user : shift_user;
   end
 
