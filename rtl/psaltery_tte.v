@@ -1,7 +1,7 @@
 // Psaltery tunnel termination engine
 
 module psaltery_tte #(
-  parameter HEADER_BYTES = 96
+  parameter HEADER_BYTES = 80
 ) (
   input  wire         core_clk,
   input  wire         core_rst_n,
