@@ -151,6 +151,19 @@ package tte_model_pkg;
       end
     endfunction
 
+    // Apply a core reset: level entries keep every field but VALID
+    function void reset_core();
+      bit [31:0] kept[6][8][2];
+      kept = entry_word;
+      clear();
+      entry_word = kept;
+      for (int l = 0; l < 6; l++) begin
+        for (int e = 0; e < 8; e++) begin
+          entry_word[l][e][1][31] = 1'b0;
+        end
+      end
+    endfunction
+
     function tte_model copy();
       tte_model other;
       other = new(header_bytes);
@@ -439,6 +452,9 @@ package tte_model_pkg;
         end
       end else if (word_address >= ADDR_TABLE_DATA0 && word_address < ADDR_TABLE_ACCESS) begin
         table_data[(int'(word_address) - int'(ADDR_TABLE_DATA0)) >> 2] = data;
+
+        // Keep the reserved entry bits [191:177] at 0
+        table_data[5][31:17] = 15'h0;
       end else if (word_address == ADDR_TABLE_ACCESS) begin
         if (data[16]) begin
           bank[data[8]][data[7:0]] = table_data_entry();
