@@ -96,15 +96,21 @@ access starts when ``reg_req`` rises. Hold ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable and ``reg_req`` high until the cycle in which ``reg_ack``
 is high; the access completes in that cycle. You may then drop ``reg_req``,
 or keep it high with the next access's address and data. ``reg_ack`` never
-rises while ``reg_req`` is low or while ``reg_rst_n`` holds the register block
-in reset, and rises at most once per access. ``reg_ack`` and ``reg_rdata``
+rises while ``reg_req`` is low or from the first ``reg_clk`` edge at which the
+register reset acts, and rises at most once per access. ``reg_ack`` and ``reg_rdata``
 leave from registers.
 
-Registers in the register block (``ID``, ``STATUS``, ``SCRATCH``) answer in
-two ``reg_clk`` cycles at any time. Every other address belongs to the core
-and is carried across to ``core_clk``. A core access is acknowledged only
-once the core has carried it out, which takes about six ``reg_clk`` cycles,
-and longer while the core waits (see below).
+Registers in the register block (``ID``, ``STATUS``, ``SCRATCH``) acknowledge
+in the cycle after ``reg_req`` rises, whatever the core is doing. Every other
+address belongs to the core and is carried across to ``core_clk``. A core
+access is acknowledged only once the core has carried it out, which takes
+four ``reg_clk`` cycles, and longer while the core waits (see below). The
+handshake back from the core then takes three more cycles, so core accesses
+can follow each other every seven cycles, and a register-block access can be
+served in between.
+
+If you drop ``reg_req`` before ``reg_ack``, which the protocol does not
+allow, a core access may still run, but it is never acknowledged.
 
 Scan and test
 -------------
@@ -146,10 +152,13 @@ Address        Name                 Access Reset        Description
 ``0x0154``     ``TABLE_DATA5``      RW     0            Entry bits [191:160]
 ``0x0158``     ``TABLE_ACCESS``     WO     \-           Reads or writes one termination entry
 ``0x0200``     ``PROFILE[0..15]``   RW     0            Header-type profiles, one word each
-``0x0400``     ``ENTRY[l][e][w]``   RW     0            Level entries: ``0x0400 + 0x40*l + 8*e + 4*w``
+``0x0400``     ``ENTRY[l][e][w]``   RW     see below    Level entries: ``0x0400 + 0x40*l + 8*e + 4*w``
 ============== ==================== ====== ============ ==========================================
 
 The counters count up by one, wrap at 2\ :sup:`32` and clear on a core reset.
+A core reset clears the ``VALID`` bit of every level entry and leaves the
+entry's other fields as they were, so no entry matches until you write it
+again.
 
 ``STATUS.CORE_BUSY`` is ``core_clk``'s view of the core reset and the table
 clear, brought to ``reg_clk`` through a two-stage synchronizer. It reads 1
@@ -173,7 +182,7 @@ Bits        Field         Description
 [155:0]     ``KEY``       The lookup key, laid out as below
 [175:156]   ``CONTEXT``   Context ID returned on ``cls_tuser`` on a hit
 [176]       ``VALID``     The entry can hit
-[191:177]   \-            Reserved, write 0
+[191:177]   \-            Reserved, not stored; reads 0
 =========== ============= =========================================================
 
 =========== ================ ======================================================

@@ -11,8 +11,8 @@ Ethernet frame and realigns the 512-bit stream. Misses pass unchanged.
 The block is flat, in ASAP7, with one functional clock (``core_clk``,
 1.0625 GHz) and a register clock (``reg_clk``, 100 MHz). It holds nine SRAM
 macros and about 50,000 placed cells. Ports and registers are given in the
-interface description (doc/interface.rst); this page describes how the block
-works, and derives its floorplan, clocking and power grid.
+interface description; this page describes how the block works, and derives
+its floorplan, clocking and power grid.
 
 Data flow
 ---------
@@ -57,8 +57,9 @@ Latency is counted from the cycle in which beat 0 of a packet completes its
 handshake on ``mac_`` to the cycle in which the first beat of the same packet
 completes its handshake on ``cls_``, with ``cls_tready`` held high and the
 beats of the packet arriving back to back. The stages load
-2 + 12 + 2 + 1 + 3 + 1 + 3 = 24 registers, so the first output beat
-completes its handshake in cycle 25. The limit is 27 cycles, which leaves two
+2 + 12 + 2 + 1 + 3 + 1 + 3 = 24 registers. The window of a packet of two
+or more beats waits one cycle for beat 1, so its first output beat completes
+its handshake in cycle 25, and that of a one-beat packet in cycle 24. The limit is 27 cycles, which leaves two
 cycles of margin. The figure does not depend on the strip length, because the
 delay buffer's prefetch already holds the first beats of the packet when its
 decision arrives.
@@ -167,25 +168,30 @@ so each level has at least one entry free. The deepest stack (two tags, IPv6,
 UDP, GENEVE) has its last key byte, the VNI's, at byte 76, so every stated
 stack fits the smallest window of 80 bytes.
 
-The strip reach below limits the options that a stack can carry and still be
-terminated. Options of any length are parsed, but a hit whose inner offset
-exceeds 128 bytes passes as a miss.
+Two bounds limit the options that a stack can carry and still be terminated.
+The tunnel's VNI must end inside the window (tunnel offset + 7 at most
+``HEADER_BYTES``), and the inner offset must be at most 128, the strip reach.
+Options of any length are parsed, but a packet past either bound is a miss.
+The VNI comes before the GENEVE options, so only IPv4 options and VLAN tags
+move it. The table gives the largest options that are terminated with
+``T`` VLAN tags (0 to 2) at the smallest window of 80 bytes. Options come in
+4-byte units.
 
-=================================== =================== ====================================
-Stack                               Inner offset        Largest terminated options
-=================================== =================== ====================================
-Ethernet, IPv4, UDP, VXLAN          50 + IPv4 options   IPv4 options up to 40 bytes (all)
-Ethernet, IPv6, UDP, VXLAN          70                  none exist
-Ethernet, IPv4, UDP, GENEVE         50 + options        GENEVE options up to 76 bytes
-Ethernet, IPv6, UDP, GENEVE         70 + options        GENEVE options up to 56 bytes
-Two tags, IPv6, UDP, GENEVE         78 + options        GENEVE options up to 48 bytes
-Ethernet, IPv4, GRE, NVGRE          42 + IPv4 options   IPv4 options up to 40 bytes (all)
-Two tags, IPv6, GRE, NVGRE          70                  none exist
-=================================== =================== ====================================
+=============================== ===================== ============================================
+Stack                           Inner offset          Largest terminated options, 80-byte window
+=============================== ===================== ============================================
+IPv4, UDP, VXLAN                50 + 4T + IPv4 opts   IPv4 options 28 - 4T bytes
+IPv6, UDP, VXLAN                70 + 4T               no options exist
+IPv4, UDP, GENEVE               50 + 4T + both        IPv4 options 28 - 4T, GENEVE options up to
+                                                      76 - 4T - IPv4 options
+IPv6, UDP, GENEVE               70 + 4T + GENEVE opts GENEVE options 56 - 4T bytes
+IPv4, GRE, NVGRE                42 + 4T + IPv4 opts   IPv4 options 36 - 4T bytes
+IPv6, GRE, NVGRE                70 + 4T               no options exist
+=============================== ===================== ============================================
 
-Each VLAN tag adds 4 bytes to the inner offset. IPv4 options and GENEVE
-options together must keep the inner offset at or below 128, and the
-tunnel's VNI inside the window.
+Each 8 bytes of window above 80 allow 8 more bytes of IPv4 options, up to
+the 40 bytes that IPv4 can carry. The GENEVE limits do not depend on the
+window.
 
 Key and hashes
 --------------
@@ -250,14 +256,15 @@ shifts the rest down by ``s mod 64`` bytes, so output beat ``k`` holds packet
 bytes ``s + 64k`` to ``s + 64k + 63``. It reaches 128 bytes (beats 0 to 2)
 whatever ``HEADER_BYTES`` is. It finds the end of every packet from the beat
 flags, and computes ``cls_tkeep`` of the last beat from the remaining byte
-count. The first output beat of a packet leaves in the cycle after its
-decision reaches the realigner's first stage, whatever the strip length.
+count. The first output beat of a packet is on ``cls_`` three cycles after
+its decision enters the realigner, whatever the strip length.
 
 Back-pressure
 -------------
 
-``mac_tready`` is registered. It falls when the packets accepted and not yet
-taken from the decision queue, plus two, would exceed 32, or when the delay
+``mac_tready`` is registered. It falls when the packets whose first beat has
+been accepted and whose decision has not yet been taken from the decision
+queue, plus two, would exceed 32, or when the delay
 buffer could overflow, and while the core is in reset or clearing the table.
 At full rate with ``cls_tready`` high about 20 packets are in flight between
 capture and the queue, so it never falls then. Under back-pressure nothing
@@ -330,3 +337,349 @@ Each macro sits behind a wrapper (``tte_sram_256x128``, ``tte_sram_256x64``,
 empty or OR each write into the old word, so the project supplies its own
 behavioral models. Macro timing rests on typical-only views, so every figure
 that involves a macro is an estimate.
+
+Floorplan
+---------
+
+The block is a rectangle 1.25 times as wide as it is high, and data flows
+through it from west to east. The MAC stream enters on the west edge into the
+capture registers. The walker fills the center and the south, with its levels
+in order from west to east, followed by the key and hash units. The
+termination banks stand in the north-center with the lookup between them. The
+delay buffer holds the north-east and south-east corners, and the realigner
+sits between its two halves, next to the ``cls_`` pins in the middle of the
+east edge. The register block sits in the north-west, below the ``reg_``
+pins.
+
+Outline
+~~~~~~~
+
+You size the core from the standard-cell area of the synthesized netlist and
+the area of the nine macros. Count the scan flops and the tap cells, and leave
+out the clock tree, which comes later. The core is then:
+
+.. code-block:: text
+
+   A_core = (A_cells + A_macros) / 0.48
+   H_core = sqrt(A_core / 1.25), rounded up to whole rows of 0.27 um
+   W_core = 1.25 * H_core, rounded up to whole sites of 0.054 um
+   die    = core with 24 sites (1.296 um) added on the west and east
+            and 5 rows (1.35 um) on the north and south
+
+The margin keeps the core on both grids and holds the pins. Until the first
+synthesis, ``A_cells`` is the figure that the plan's outline of about 236 by
+189 um implies. Replace it with the synthesized figure and recompute the
+outline.
+
+================================= ====================================
+Quantity                          Value
+================================= ====================================
+``A_cells`` (plan figure)         10,504 um²
+``A_macros``                      10,499.6 um²
+``A_core``                        43,757.5 um²
+``H_core``                        187.10 um, rounded to 187.11 (693 rows)
+``W_core``                        233.89 um, rounded to 233.928 (4,332 sites)
+Core area and utilization         43,770 um², 47.99%
+Die                               236.520 by 189.810 um
+================================= ====================================
+
+The standard cells take 24% of the core, so one point of utilization is about
+4% of their area. The CI floorplan check accepts 46% to 50% on the placed
+design, which leaves room for the buffers that placement adds and for RTL
+changes up to 8% of the cell area. A larger change means that the outline no
+longer fits the netlist, and you recompute it. The same check holds the core
+to an aspect ratio within 1% of 1.25, since rounding to rows and sites moves
+it by less than 0.1%.
+
+Macros
+~~~~~~
+
+Every macro has its pins on its west edge, on M4. From the bottom up they are
+the read data, the write data, the address, the write enable, the chip enable
+and the clock. M4 runs horizontally, so a macro may be mirrored or turned by
+180 degrees (R0, MY, MX or R180, all allowed by the LEF's X and Y symmetry),
+but never turned by 90 degrees, which would stand its pins across the M4
+tracks. Each orientation below puts the pins on the side that faces the logic
+they serve, and the read pins at the mouth of their channel.
+
+============================ ================ ======= ============= ======================
+Wrapper                      Macro            Orient. Lower left    Pins face
+============================ ================ ======= ============= ======================
+``u_lookup/u_bank0_key``     fakeram_256x128  MY      W-155.94,     east, lookup channel
+                                                      H-84.0
+``u_lookup/u_bank0_rest``    fakeram_256x64   MY      W-155.94,     east, lookup channel
+                                                      below the key
+``u_lookup/u_bank1_key``     fakeram_256x128  R0      W-123.22,     west, lookup channel
+                                                      H-84.0
+``u_lookup/u_bank1_rest``    fakeram_256x64   R0      W-123.22,     west, lookup channel
+                                                      below the key
+``u_delay_buffer/u_data0``   fakeram7_64x256  MY      W-86.5,       east, read pins south
+                                                      H-46.8
+``u_delay_buffer/u_data1``   fakeram7_64x256  R0      W-33.25,      west, read pins south
+                                                      H-46.8
+``u_delay_buffer/u_data2``   fakeram7_64x256  R180    W-86.5, 0     east, read pins north
+``u_delay_buffer/u_data3``   fakeram7_64x256  MX      W-33.25, 0    west, read pins north
+``u_delay_buffer/u_flags``   fakeram7_64x21   MY      W-86.5,       east, realigner
+                                                      H/2-5.6
+============================ ================ ======= ============= ======================
+
+Positions are in core coordinates, with ``W`` and ``H`` the core's width and
+height (233.928 and 187.11 um in the plan), and the macro inside each wrapper
+is its ``u_macro``. Each lower-left corner is then moved down and to the west
+onto the site and row grid, and by less than 0.048 um onto the M4 tracks, so
+that the macro's pins lie on them. No gap below changes by more than a site or
+a row.
+
+=================== ============ =========== =========
+Macro               Size (um)    Instances   Area (um²)
+=================== ============ =========== =========
+fakeram_256x128     16.72 x 84.0 2           2,808.96
+fakeram_256x64      16.72 x 42.0 2           1,404.48
+fakeram7_64x256     33.25 x 46.8 4           6,224.40
+fakeram7_64x21      5.51 x 11.2  1           61.71
+Total                            9           10,499.55
+=================== ============ =========== =========
+
+Rows beside the macros
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macro heights are not whole rows of 0.27 um, so a group cannot be flush
+with the core edge and end on a row line at the same time. Each macro's lower
+edge is put on a row line, and the rest of its last row is left as a strip
+narrower than one row above it. For the north groups the strip lies at the
+core edge, or between the two macros of a bank. For the south-east pair and
+the 64x21 it lies in the partial row above them. No whole row fits in a strip,
+and the blockage round each macro covers it, so no cell lands there.
+
+=================== ========== ======= ===================
+Macro               Height     Rows    Strip above it
+=================== ========== ======= ===================
+fakeram_256x128     84.0 um    311.11  0.24 um
+fakeram_256x64      42.0 um    155.56  0.12 um
+fakeram7_64x256     46.8 um    173.33  0.18 um
+fakeram7_64x21      11.2 um    41.48   0.14 um
+=================== ========== ======= ===================
+
+Channels and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro carries a hard placement blockage 1 um wide round it, clipped to
+the core, and the rows are cut along it. A gap between two macros, or between
+a macro and the core edge, must be at least 14 um wide or be covered by a hard
+placement blockage, because shorter rows beside a macro can be left without
+taps. A strip under one row needs neither. The banks' east edge stays at least
+14 um west of the north-east pair. In the arrangement above every other gap is
+wide enough, so the blockages round the macros are the only ones. If you move
+a macro so that a gap falls between one row and 14 um, block that gap.
+
+====================================== ============
+Gap                                    Width
+====================================== ============
+Lookup channel, bank 0 to bank 1       16.0 um
+Each delay buffer channel              20.0 um
+Bank 1 to the north-east pair          20.0 um
+64x21 to bank 1                        20.0 um
+64x21 to the buffer pairs              about 41 um
+Banks to the south edge of the core    about 61 um
+Bank 0 to the west edge of the core    about 78 um
+====================================== ============
+
+Each channel opens toward the logic that it serves. The lookup channel holds
+the lookup's key, compare and select registers and opens south onto the key
+and hash units. The buffer channels open onto the middle of the east side,
+where their read pins lie. Their width comes from the vertical tracks that the
+mouth must pass (M3 every 0.036 um, M5 every 0.048 um and M7 every 0.064 um,
+about 64 tracks per um before the power straps).
+
+================ ====== ====== ======================================= =====
+Channel mouth    Width  Tracks Nets through it                         Share
+================ ====== ====== ======================================= =====
+Lookup           16 um  1,027  about 580 (key, indexes, write data,    56%
+                               read data for table reads, results)
+Each buffer pair 20 um  1,283  520 (512 read data, address, enables)   41%
+================ ====== ====== ======================================= =====
+
+The 512 write data bits of each buffer pair do not need the mouth. They can
+cross the west macro of the pair on M5 to M7, which are free above the
+macros, and drop into the channel from above.
+
+Pins
+~~~~
+
+The pins lie on the die edge, on M4 on the west and east edges and on M5 on the
+north and south edges. Keep neighbouring pins at least two tracks apart, which
+is 0.096 um on both layers.
+
+=========== ========================================= ===== ================== ====== =========
+Edge        Ports                                     Pins  Span               Tracks Mean pitch
+=========== ========================================= ===== ================== ====== =========
+West        ``mac_*``                                 580   whole edge,        3,898  0.323 um
+                                                            187.1 um
+East        ``cls_*``                                 611   between the buffer 1,944  0.153 um
+                                                            pairs, 93.3 um
+North       ``reg_*``, ``reg_clk``, ``reg_rst_n``     85    west of the banks, 1,458  0.82 um
+                                                            about 70 um
+South       ``core_clk``, ``core_rst_n``, ``scan_*``  35    center, 40 um      833    1.14 um
+=========== ========================================= ===== ================== ====== =========
+
+The east edge is the crowded one. At the two-track minimum its 611 pins need
+58.7 um of the 93.3 um between the buffer pairs, so they fit on M4 alone. The
+CI floorplan check holds every port to its edge, the ``cls_`` pins to the span
+between the buffer pairs and the ``reg_`` pins to the part of the north edge
+west of the banks.
+
+Power grid
+----------
+
+The grid runs from the M1 and M2 rails to a mesh on M8 and M9 that carries
+power only. The block's supply pins are the M9 straps over their whole length,
+so that the chip's grid can join them anywhere above the block.
+
+======== ========== ======== ============= ============================================
+Layer    Direction  Width    Pitch per net Use
+======== ========== ======== ============= ============================================
+M1, M2   horizontal 0.018 um 0.54 um       rails along the rows
+M5       vertical   0.12 um  5.4 um        straps
+M6       horizontal 0.288 um 5.4 um        straps
+M7       vertical   0.544 um 21.6 um       straps that share the layer with signals
+M8       horizontal 1.6 um   10.8 um       mesh, power only
+M9       vertical   1.6 um   10.8 um       mesh, power only, block supply pins
+======== ========== ======== ============= ============================================
+
+Over each macro, extra M5 straps cross its M4 supply pins and land on them
+with vias, at least two straps of each net on the 64x21. The straps take about
+5% of the M5 tracks, 11% of the M6 tracks and 5% of the M7 tracks. M7 keeps a
+wide pitch because signals cross the macros on it. M8 and M9 carry nothing
+else, so their pitch of 10.8 um costs no signal tracks, and at 21.6 um the
+estimate below would double.
+
+The macro powers are the specification's figures for static IR drop, taken at
+the typical supply of 0.7 V.
+
+=================== ========= ========= =========
+Macro               Power     Current   Instances
+=================== ========= ========= =========
+fakeram_256x128     6.0 mW    8.57 mA   2
+fakeram_256x64      3.5 mW    5.00 mA   2
+fakeram7_64x256     5.0 mW    7.14 mA   4
+fakeram7_64x21      0.5 mW    0.71 mA   1
+Total                                   39.5 mW, 56.4 mA
+=================== ========= ========= =========
+
+The logic is taken as 60 mW until the first power run. Its largest part is
+the clock pins of about 21,000 flops (the window's 768 bits through twelve
+walker stages are 9,216 of them), which draw about 0.8 fJ a cycle each, or
+18 mW at 1.0625 GHz. The 60 mW allows about twice that again for the clock
+tree, the data and leakage. Spread over the 33,270 um² of the core outside the
+macros, this is 2.6 µA/um². The estimate below doubles it to 5.2 µA/um² for
+the densest regions, and takes the densest macro, the 256x64 at 7.1 µA/um².
+
+Each layer is treated as straps fed at the crossings with the layer above,
+with the load spread evenly, so that the drop along one strap is
+``J * band * r * L² / 8``. Here ``J`` is the current density, ``band`` the
+width that one strap serves, ``r`` its resistance per um (sheet resistances
+from the kit's extraction rules, 0.34 to 0.56 ohm per square) and ``L`` the
+pitch of the straps that feed it. Each via array has as many cuts as the grid
+generator places, each at the resistance of a minimum cut, which overstates
+the wide M5 to M6 cuts.
+
+====================== ================== ==================
+Level                  Standard cells     Over a 256x64
+====================== ================== ==================
+M1 and M2 rails        0.15 mV            \-
+Vias M2 to M5          0.30 mV            \-
+M5 straps              0.39 mV            0.53 mV
+Vias M5 to M6          0.89 mV            1.22 mV
+M6 straps              2.14 mV            2.96 mV
+Vias M6 to M7          0.18 mV            0.24 mV
+M7 straps              1.19 mV            1.65 mV
+Vias M7 to M8          0.07 mV            0.09 mV
+M8 straps              0.17 mV            0.24 mV
+Vias M8 to M9          0.02 mV            0.03 mV
+Total                  5.5 mV (0.79%)     7.0 mV (0.99%)
+====================== ================== ==================
+
+Each rail therefore drops about 1% from the M9 pins, against the limit of 3%
+per rail (21 mV at 0.7 V, 18.9 mV at 0.63 V). The rest of the limit is left
+to the chip's grid between its bumps and these pins, because the drops of the
+two levels add. The 64x21 draws 0.71 mA through at least two strap crossings
+of each net, which adds under 3 mV at that spot. The logic would need about
+230 mW, almost four times the estimate, to reach 3%. The sign-off run
+measures the drop with the power of the workload, and that figure replaces
+this estimate.
+
+Clock plan
+----------
+
+``core_clk`` enters on the south edge and drives one tree for the whole
+block. The tree is built over the register clock pins and the clock gates, and
+the nine macro clock pins join it afterwards. ``reg_clk`` enters on the north
+edge and has its own small tree over the register block and the register half
+of the crossing. The two clocks are asynchronous, so their trees are not
+balanced against each other. In scan shift both run at 10 ns.
+
+Each clock gate is placed next to the registers that it drives. A gate's
+enable is checked at the gate's clock pin, which is earlier in the tree than
+its registers. A gate near the root would take most of the insertion delay out
+of its enable path, which starts at a register at the leaves. Next to its
+registers it takes only the last stage or two.
+
+The macro clock pins are disconnected before the tree is built, so that the
+tree builder does not give them a separate macro tree, which clocks them about
+150 ps ahead of the registers. After the tree is built, each macro clock pin is
+joined to a tree net whose arrival is 30 to 50 ps before the mean arrival at
+the registers beside that macro. Every macro input needs 50 ps of hold (55 ps
+with the derate for typical-only views), and an LVT scan flop gives only about
+37 ps of clock-to-output at FF. With the macro clocked at least 30 ps early,
+each input path has 67 ps before any wire delay, so no hold buffers are needed
+at the macro inputs. The read paths gain the same 30 to 50 ps, which the
+156-bit key compare after the bank read uses. The paths into the macros lose
+it, and they start at registers placed beside the macros, so they have room.
+The bound of 50 ps keeps that loss small, where a separate macro tree would
+take 150 ps from them.
+
+================================ ================= ============
+Target (SS, propagated clocks)   ``core_clk``      ``reg_clk``
+================================ ================= ============
+Insertion delay to registers     at most 300 ps    at most 200 ps
+Skew between registers           at most 40 ps     at most 30 ps
+Port registers from the mean     within 30 ps      \-
+Macro clock pins                 30 to 50 ps early \-
+Clock pin slew (TT)              at most 50 ps     at most 50 ps
+================================ ================= ============
+
+The insertion delay is bounded because the 5% derates, early and late, apply
+to the part of the tree that two registers do not share. At 300 ps of
+insertion about the last 100 ps are not shared, which costs a path about
+10 ps. Estimate the clock wires with M5's resistance rather than the
+platform's default for clocks, and build the tree from large buffers, to stay
+within it. The port registers stay within 30 ps of the mean, since port delays
+count from the mean arrival and sign-off allows 5% of the period (47 ps). The
+slew target keeps 10 ps below sign-off's 60 ps. The clock-tree run record
+gives each figure, the macro clock arrivals against their neighbouring
+registers, and the number of hold buffers.
+
+Kit update margin
+-----------------
+
+The frozen block closes with at least 20 ps of setup slack at SS, and its run
+record shows it. The kit update arrives after freeze, so the frozen design is
+built with the cells that the update bans, and the ECO must absorb the change.
+
+============================================== ==========================================
+Change in the update                           Effect on a walker path at SS
+============================================== ==========================================
+SLVT XOR, XNOR and full adders become LVT      6 to 9 ps a cell, about 110 ps on two
+                                               chained 8-bit carries
+Small inverters, NAND2, NOR2 and x2 buffers    their replacements load the drivers two
+are banned                                     to three times more
+Wire capacitance +10% on M1 to M3, +6% on M4   about 8% on the wire share of a path,
+to M7                                          about 14 ps on a 900 ps path
+============================================== ==========================================
+
+The ECO's repair wins back the cell swaps by resizing and restructuring, which
+is why the frozen table keeps only the outline and the pins. It cannot win
+back the added wire capacitance without moving cells, and that costs about
+14 ps on the tightest paths, taking the wires as a fifth of their delay. The
+20 ps margin covers this loss and leaves a few picoseconds for the repair's
+own buffers.

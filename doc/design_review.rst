@@ -1,0 +1,161 @@
+Psaltery-TTE design review
+==========================
+
+The plan was reviewed before any design work by working concrete cases
+through it. This table keeps each fault that a case showed, how serious it
+is, the change made to the plan or the reason for none, and the bench run or
+flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Ethernet, IPv6, UDP and GENEVE with 32 bytes of options has an inner
+       offset of 102. With the strip bounded by ``HEADER_BYTES`` (96), 6 option
+       bytes left ahead of the inner frame with ``TERMINATED`` set.
+     - serious
+     - The realigner reaches 128 bytes at every ``HEADER_BYTES``. A deeper
+       inner offset passes as a miss and is counted.
+     - ``test=parse_edges``: GENEVE options giving inner offsets of 96 to 128
+       and of 132, checked against the model.
+   * - R2
+     - With no entry left at level 3, GRE was taken as NVGRE by its kind. An
+       ERSPAN packet (protocol 0x88BE) to a terminated address hit when its
+       sequence number matched a VSID, and lost 8 bytes.
+     - serious
+     - Entries carry a type mask. A tunnel counts only when its own
+       next-header test matches into the inner type.
+     - ``test=parse_edges``: a GRE packet of another protocol passes as a
+       miss. ``test=workload`` loads the parse program for every stated stack
+       in 8 entries a level.
+   * - R3
+     - Back-to-back 64-byte packets keep 20 packets between capture and the
+       decision queue, and ``mac_tready`` is registered. A queue under about
+       23 entries dropped ``mac_tready`` with no back-pressure.
+     - minor
+     - The queue has 32 entries, and ``mac_tready`` counts the packets in
+       flight.
+     - ``test=workload``: ``accepted_beats_per_kcycle`` is 1000 for
+       back-to-back 64-byte packets.
+   * - R4
+     - Under a 64-byte tunnel flood a lookup takes every cycle, a table write
+       never finds an idle one, and ``reg_ack`` stays low.
+     - minor
+     - Packets without a tunnel take no lookup. The interface description
+       states that a table access waits for a cycle with no lookup.
+     - ``test=registers``: writes during traffic with idle cycles complete, and
+       a write waits under a full-rate tunnel flood and completes when it
+       pauses.
+   * - R5
+     - A one-beat 64-byte GENEVE packet with 40 bytes of options has an inner
+       offset of 90. The realigner waited for a beat 2 from later packets, and
+       packets merged. A 78-byte frame was stripped to nothing.
+     - serious
+     - A hit needs an inner offset below the packet length and at most 128,
+       else it passes as a miss and is counted. The realigner finds packet
+       ends from the beat flags.
+     - ``test=parse_edges``: inner offsets equal to, one below and one above
+       the packet length, in packets of one, two and three beats.
+   * - R6
+     - The register block saw the core reset 10 to 20 ns late. A write in the
+       first ``reg_clk`` cycle after the reset was acknowledged and dropped,
+       accesses were accepted during the reset, and a reset between a write
+       and its acknowledge ran the write twice.
+     - serious
+     - Only the core half acknowledges core accesses, and it holds them through
+       the reset and the table clear. Its handshake registers are reset by
+       ``reg_rst_n`` synchronized to ``core_clk``.
+     - ``test=core_reset``: a core reset in mid-access, a write in the first
+       ``reg_clk`` cycle after the reset, and a reset between a write and its
+       acknowledge, which must run once.
+   * - R7
+     - After a core reset in mid-packet, beats 6 and 7 of the old packet were
+       parsed as a new packet from its payload. On the east side a packet
+       stopped without ``cls_tlast``.
+     - serious
+     - After a core reset the capture discards MAC beats up to and including
+       the first ``mac_tlast``. The integration notes require the classifier's
+       receive side to share ``core_rst_n``.
+     - ``test=core_reset``: a reset in mid-packet on both streams, with the
+       tail discarded and the next whole packet correct.
+   * - R8
+     - A table write waiting for an idle cycle was acknowledged after
+       ``reg_rst_n`` had cleared the register side. The acknowledge answered
+       the next read, which returned stale data and never ran.
+     - serious
+     - The core half drops an access it has not run once its request falls,
+       and acknowledges only while the request is high. The register side
+       starts a request only after it sees the acknowledge low.
+     - ``test=reg_reset``: a register reset while a table write waits under
+       traffic, then a read in the first ``reg_clk`` cycle after it, checking
+       its data and that the write did not run.
+   * - R9
+     - The same case as R3.
+     - minor
+     - As R3.
+     - As R3.
+   * - R10
+     - Counted from handshake to handshake, the first stripped beat is
+       accepted in cycle 25, not 24, so the margin to 27 is two cycles.
+     - minor
+     - Latency is counted in handshakes.
+     - ``test=workload``: ``first_beat_latency_cycles`` over every packet,
+       deepest strips included.
+   * - R11
+     - About 52,000 cells at 96 bytes sent the sizing rule to 80 bytes, which
+       with the old strip bound lost two tags, IPv6 and GENEVE with options.
+     - minor
+     - None. After R1 the strip does not depend on the window, and the
+       deepest field of every stated stack ends at byte 77.
+     - ``test=parse_edges`` at the chosen ``HEADER_BYTES``, against the
+       specification's table of option lengths per stack.
+   * - R12
+     - The 256x64 is 42.0 um high, not whole rows of 0.27 um, so a stack
+       cannot be flush at both ends. The bank stack as sketched left 6.8 um
+       to the north-east pair, with rows too short for taps.
+     - minor
+     - Every gap is at least 14 um or blocked. A group may sit a fraction of a
+       row off the core edge. The banks stay 14 um clear of the pair.
+     - The CI floorplan check (keep-outs and gaps), and
+       ``signoff run --early`` (taps).
+   * - R13
+     - With R0 and MY only, the south-east pair's read pins lay 47 um from the
+       channel mouth, behind 512 write pins.
+     - minor
+     - MX and R180 are allowed, since the LEF declares X and Y symmetry. The
+       south-east pair uses them.
+     - The CI floorplan check (macro orientation).
+   * - R14
+     - A termination write made as the register side saw the core leave reset
+       reached the core in the middle of the 256-cycle table clear. It was
+       served, acknowledged and then erased by the clear.
+     - serious
+     - As R6, the core half holds every core access until the clear ends.
+     - ``test=core_reset``: a termination write in the first ``reg_clk`` cycle
+       after a core reset, read back after the clear, then a packet that must
+       hit it.
+   * - R15
+     - A walker path closed on SLVT adders and XORs loses 6 to 9 ps a cell when
+       they become LVT, about 110 ps on two chained 8-bit carries, and the x2
+       replacement cells load their drivers two to three times more.
+     - serious
+     - The frozen block closes with at least 20 ps of setup slack at SS. The
+       ECO's frozen table keeps only the outline and the pins, so repair may
+       resize and restructure. The frozen design keeps the banned cells,
+       because the update arrives after freeze.
+     - The frozen block's run record (slack, SLVT share, count of cells the
+       update bans) and the ECO run record (slack before and after repair).
+   * - R16
+     - Every macro input needs 50 ps of hold (55 ps with the derate) against
+       about 37 ps of clock-to-output from an LVT scan flop at FF. With the
+       macros clocked late on purpose, about 1,500 inputs needed hold buffers.
+     - minor
+     - The macro clock pins join the register tree 30 to 50 ps early.
+     - The clock-tree run record (macro clock arrival against the registers,
+       hold buffer count).
