@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Floorplan check on broken layouts
+
+set -u
+
+repo=$(cd "$(dirname "$0")/.." && pwd)
+placed_def=${PLACED_DEF:-$repo/build/6_detail_place.def}
+work=$(mktemp -d /tmp/floorplan_bad_input.XXXXXX)
+trap 'rm -rf "$work"' EXIT
+
+# Run the check on one DEF, keeping its report
+run_check() {
+    local name=$1
+    echo "running the floorplan check on the $name layout"
+    (cd "$repo" && PLACED_DEF="$work/$name.def" openroad -exit -no_init checks/floorplan.tcl) \
+        > "$work/$name.log" 2>&1
+    local status=$?
+    grep -E '^(check |floorplan check|  error)' "$work/$name.log" | head -20
+    return $status
+}
+
+# Pass only when the broken layout fails in the check named
+expect_failure() {
+    local name=$1
+    local check=$2
+    local message=$3
+    if run_check "$name"; then
+        echo "FAIL: the check passed the $name layout"
+        exit 1
+    fi
+    if ! grep -q "^check $check: FAIL" "$work/$name.log" || ! grep -qF "$message" "$work/$name.log"; then
+        echo "FAIL: the $name layout did not fail in $check with '$message'"
+        exit 1
+    fi
+    echo "the $name layout fails in $check, as it should"
+}
+
+if [ ! -r "$placed_def" ]; then
+    echo "FAIL: no placed DEF at $placed_def"
+    exit 1
+fi
+cp "$placed_def" "$work/placed.def"
+
+# Make sure the checks that the breaks aim at pass on the placed layout
+run_check placed
+for check in macro_orientation pin_edges; do
+    if ! grep -q "^check $check: PASS" "$work/placed.log"; then
+        echo "FAIL: $check does not pass on the placed layout, so a break cannot be shown"
+        exit 1
+    fi
+done
+
+# Turn the first mirrored delay buffer macro back to R0
+sed -E '0,/(fakeram7_64x256 \+ (FIXED|PLACED|FIRM) \( -?[0-9]+ -?[0-9]+ \)) FN ;/s//\1 N ;/' \
+    "$work/placed.def" > "$work/orientation.def"
+if cmp -s "$work/placed.def" "$work/orientation.def"; then
+    echo "FAIL: no mirrored delay buffer macro to turn"
+    exit 1
+fi
+expect_failure orientation macro_orientation "is R0, expected MY"
+
+# Move mac_tdata[5] from the west edge to the east edge
+die_width=$(sed -nE 's/^DIEAREA \( -?[0-9]+ -?[0-9]+ \) \( (-?[0-9]+) -?[0-9]+ \) ;/\1/p' "$work/placed.def")
+pin_x=$(sed -nE '/^ *- mac_tdata\[5\] \+ NET/,/(FIXED|PLACED) \(/ s/.*(FIXED|PLACED) \( (-?[0-9]+) .*/\2/p' "$work/placed.def")
+if [ -z "$die_width" ] || [ -z "$pin_x" ]; then
+    echo "FAIL: cannot find the die or the pin mac_tdata[5]"
+    exit 1
+fi
+sed -E "/^ *- mac_tdata\[5\] \+ NET/,/(FIXED|PLACED) \(/ s/(FIXED|PLACED) \( $pin_x /\1 ( $((die_width - pin_x)) /" \
+    "$work/placed.def" > "$work/pin.def"
+if cmp -s "$work/placed.def" "$work/pin.def"; then
+    echo "FAIL: mac_tdata[5] did not move"
+    exit 1
+fi
+expect_failure pin pin_edges "mac_tdata[5] is on the east edge, expected west"
+
+echo "PASS: the floorplan check fails on both broken layouts"
