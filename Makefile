@@ -9,6 +9,7 @@ comma := ,
 space := $(subst ,, )
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .DELETE_ON_ERROR:
@@ -43,3 +44,27 @@ $(BUILD)/6_detail_place.png: $(BUILD)/stamps/picture
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Checks
+# 'make check' is the test command that CI runs: the sign-off command's function checks with mutants, the
+# flow through placement with its equivalence proof, the early sign-off run on the placed layout, and the
+# project's own floorplan and scan check with its bad-input test.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 8
+PLACED_DEF := $(BUILD)/6_detail_place.def
+.PHONY: check function early floorplan_check floorplan_check_test
+
+check:
+	tests/check.sh
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+
+early: $(BUILD)/6_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
+
+floorplan_check: $(BUILD)/6_detail_place.odb
+	PLACED_DEF=$(PLACED_DEF) openroad -exit -no_init checks/floorplan.tcl
+
+floorplan_check_test: $(BUILD)/6_detail_place.odb
+	PLACED_DEF=$(PLACED_DEF) tests/floorplan_bad_input.sh

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Project checks
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/logs
+passed=0
+failed=0
+failures=()
+
+# Run one make target, keeping its log, and count its result
+run_step() {
+    local name=$1
+    shift
+    local log=build/logs/check_$name.log
+    echo "check $name: started $(date +%T)"
+    if make --no-print-directory "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "check $name: passed $(date +%T)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "check $name: FAILED $(date +%T), last lines of $log:"
+        tail -25 "$log"
+    fi
+}
+
+# Start the function checks beside the flow, since they share nothing
+echo "check function: started $(date +%T)"
+make --no-print-directory function > build/logs/check_function.log 2>&1 &
+function_job=$!
+
+run_step layout detail_place picture
+run_step equivalence equivalence
+run_step floorplan floorplan_check
+run_step floorplan_bad_input floorplan_check_test
+run_step early early
+
+# Collect the function checks
+if wait "$function_job"; then
+    passed=$((passed + 1))
+    echo "check function: passed $(date +%T)"
+else
+    failed=$((failed + 1))
+    failures+=("function")
+    echo "check function: FAILED $(date +%T), last lines of build/logs/check_function.log:"
+    tail -25 build/logs/check_function.log
+fi
+
+echo "failed checks: ${failures[*]:-none}"
+echo "check: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
