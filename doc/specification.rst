@@ -361,26 +361,25 @@ out the clock tree, which comes later. The core is then:
 .. code-block:: text
 
    A_core = (A_cells + A_macros) / 0.48
-   H_core = sqrt(A_core / 1.25), rounded up to whole rows of 0.27 um
-   W_core = 1.25 * H_core, rounded up to whole sites of 0.054 um
+   H_core = sqrt(A_core / 1.25), in whole rows of 0.27 um
+   W_core = 1.25 * H_core, in whole sites of 0.054 um
    die    = core with 24 sites (1.296 um) added on the west and east
             and 5 rows (1.35 um) on the north and south
 
-The margin keeps the core on both grids and holds the pins. Until the first
-synthesis, ``A_cells`` is the figure that the plan's outline of about 236 by
-189 um implies. Replace it with the synthesized figure and recompute the
-outline.
+The margin keeps the core on both grids and holds the pins. ``A_cells`` comes
+from the placed netlist at ``HEADER_BYTES`` = 80 (run r01): scan flops,
+logic, port and repair buffers, clock gates and taps.
 
 ================================= ====================================
 Quantity                          Value
 ================================= ====================================
-``A_cells`` (plan figure)         10,504 um²
+``A_cells`` (run r01)             12,577.7 um²
 ``A_macros``                      10,499.6 um²
-``A_core``                        43,757.5 um²
-``H_core``                        187.10 um, rounded to 187.11 (693 rows)
-``W_core``                        233.89 um, rounded to 233.928 (4,332 sites)
-Core area and utilization         43,770 um², 47.99%
-Die                               236.520 by 189.810 um
+``A_core``                        48,078 um²
+``H_core``                        195.75 um (725 rows)
+``W_core``                        245.43 um (4,545 sites)
+Core area and utilization         48,043 um², 48.03%
+Die                               248.022 by 198.45 um, 1.2498 to 1
 ================================= ====================================
 
 The standard cells take 24% of the core, so one point of utilization is about
