@@ -32,6 +32,8 @@ module tte_parse_tables (
   reg  write_refused;
   wire table_write = access_write & (profile_select | entry_select);
   wire pending = access_request & ~served & owned & ~reset;
+
+  // Hold a table write until the last walk that read the tables has left, so every packet sees one program
   wire wait_for_walker = table_write & ~control_enable & walker_busy;
   wire complete = pending & ~wait_for_walker;
   wire refuse = complete & table_write & control_enable;

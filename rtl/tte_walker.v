@@ -65,7 +65,7 @@ module tte_walker #(
   assign level_tunnel_offset[0] = 8'd0;
   assign level_inner_offset[0] = 8'd0;
 
-  // Level 0
+  // Walk level 0
   tte_walker_level #(
     .HEADER_BYTES (HEADER_BYTES),
     .LEVEL        (0)
@@ -112,7 +112,7 @@ module tte_walker #(
     .busy                      (level_busy[0])
   );
 
-  // Level 1
+  // Walk level 1
   tte_walker_level #(
     .HEADER_BYTES (HEADER_BYTES),
     .LEVEL        (1)
@@ -159,7 +159,7 @@ module tte_walker #(
     .busy                      (level_busy[1])
   );
 
-  // Level 2
+  // Walk level 2
   tte_walker_level #(
     .HEADER_BYTES (HEADER_BYTES),
     .LEVEL        (2)
@@ -206,7 +206,7 @@ module tte_walker #(
     .busy                      (level_busy[2])
   );
 
-  // Level 3
+  // Walk level 3
   tte_walker_level #(
     .HEADER_BYTES (HEADER_BYTES),
     .LEVEL        (3)
@@ -253,7 +253,7 @@ module tte_walker #(
     .busy                      (level_busy[3])
   );
 
-  // Level 4
+  // Walk level 4
   tte_walker_level #(
     .HEADER_BYTES (HEADER_BYTES),
     .LEVEL        (4)
@@ -300,7 +300,7 @@ module tte_walker #(
     .busy                      (level_busy[4])
   );
 
-  // Level 5
+  // Walk level 5
   tte_walker_level #(
     .HEADER_BYTES (HEADER_BYTES),
     .LEVEL        (5)

@@ -79,7 +79,7 @@ module tte_walker_level #(
     end
   endgenerate
 
-  // Stage A registers
+  // Register stage A
   reg  extract_valid;
   reg  extract_enabled;
   wire extract_clock;
@@ -185,13 +185,17 @@ module tte_walker_level #(
     end
   end
 
-  // Place the next level's fields
+  // Place the next level's fields from the unsaturated sum
   wire [5:0]  next_field_offset = profiles[32*next_type +: 6];
   wire [5:0]  length_field_offset = profiles[32*next_type+6 +: 6];
   wire [2:0]  next_kind = profiles[32*next_type+29 +: 3];
   wire [11:0] next_field_sum = offset_sum + {6'd0, next_field_offset};
   wire [11:0] length_field_sum = offset_sum + {6'd0, length_field_offset};
   wire        next_inner = next_kind == 3'd6;
+
+  // Fold positions past byte 255 into bit 8, which no window reaches
+  wire [8:0] next_field_position = {|next_field_sum[11:8], next_field_sum[7:0]};
+  wire [8:0] length_field_position = {|length_field_sum[11:8], length_field_sum[7:0]};
 
   // Decide the records
   wire       hit = extract_eligible & (|extract_match);
@@ -201,7 +205,7 @@ module tte_walker_level #(
   wire       record_tunnel = hit & tunnel_kind & next_inner & extract_ip_recorded;
   wire [1:0] tunnel_code = kind[1:0] - 2'd2;
 
-  // Stage B registers
+  // Register stage B
   wire result_clock;
 
   always @(posedge clk) begin
@@ -228,8 +232,8 @@ module tte_walker_level #(
     out_active <= hit & ~record_tunnel;
     out_type <= next_type;
     out_offset <= next_offset;
-    out_next_field_position <= {|next_field_sum[11:8], next_field_sum[7:0]};
-    out_length_field_position <= {|length_field_sum[11:8], length_field_sum[7:0]};
+    out_next_field_position <= next_field_position;
+    out_length_field_position <= length_field_position;
     out_ip_recorded <= extract_ip_recorded | record_ip;
     out_ipv6 <= record_ip ? (kind == 3'd2) : extract_ipv6;
     out_ip_offset <= record_ip ? extract_offset : extract_ip_offset;
