@@ -62,7 +62,9 @@
       "+test=core-reset",
       "+test=register-reset",
       "+test=parse-edges",
-      "+test=random-program"
+      "+test=random-program",
+      "+test=register-map",
+      "+test=near-miss"
     ]
   },
   "spec": "doc/specification.rst",
