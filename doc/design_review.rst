@@ -22,8 +22,9 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
      - serious
      - The realigner reaches 128 bytes at every ``HEADER_BYTES``. A deeper
        inner offset passes as a miss and is counted.
-     - ``test=parse_edges``: GENEVE options giving inner offsets of 96 to 128
-       and of 132, checked against the model.
+     - ``test=parse-edges``: GENEVE options giving inner offsets of 94 to 134
+       in steps of 4 (standard stacks give offsets of 2 modulo 4), checked
+       against the model; 130 and above pass as misses and count.
    * - R2
      - With no entry left at level 3, GRE was taken as NVGRE by its kind. An
        ERSPAN packet (protocol 0x88BE) to a terminated address hit when its
@@ -31,7 +32,7 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
      - serious
      - Entries carry a type mask. A tunnel counts only when its own
        next-header test matches into the inner type.
-     - ``test=parse_edges``: a GRE packet of another protocol passes as a
+     - ``test=parse-edges``: a GRE packet of another protocol passes as a
        miss. ``test=workload`` loads the parse program for every stated stack
        in 8 entries a level.
    * - R3
@@ -60,7 +61,7 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
      - A hit needs an inner offset below the packet length and at most 128,
        else it passes as a miss and is counted. The realigner finds packet
        ends from the beat flags.
-     - ``test=parse_edges``: inner offsets equal to, one below and one above
+     - ``test=parse-edges``: inner offsets equal to, one below and one above
        the packet length, in packets of one, two and three beats.
    * - R6
      - The register block saw the core reset 10 to 20 ns late. A write in the
@@ -71,7 +72,7 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
      - Only the core half acknowledges core accesses, and it holds them through
        the reset and the table clear. Its handshake registers are reset by
        ``reg_rst_n`` synchronized to ``core_clk``.
-     - ``test=core_reset``: a core reset in mid-access, a write in the first
+     - ``test=core-reset``: a core reset in mid-access, a write in the first
        ``reg_clk`` cycle after the reset, and a reset between a write and its
        acknowledge, which must run once.
    * - R7
@@ -82,7 +83,7 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
      - After a core reset the capture discards MAC beats up to and including
        the first ``mac_tlast``. The integration notes require the classifier's
        receive side to share ``core_rst_n``.
-     - ``test=core_reset``: a reset in mid-packet on both streams, with the
+     - ``test=core-reset``: a reset in mid-packet on both streams, with the
        tail discarded and the next whole packet correct.
    * - R8
      - A table write waiting for an idle cycle was acknowledged after
@@ -92,7 +93,7 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
      - The core half drops an access it has not run once its request falls,
        and acknowledges only while the request is high. The register side
        starts a request only after it sees the acknowledge low.
-     - ``test=reg_reset``: a register reset while a table write waits under
+     - ``test=register-reset``: a register reset while a table write waits under
        traffic, then a read in the first ``reg_clk`` cycle after it, checking
        its data and that the write did not run.
    * - R9
@@ -113,7 +114,7 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
      - minor
      - None. After R1 the strip does not depend on the window, and the
        deepest field of every stated stack ends at byte 77.
-     - ``test=parse_edges`` at the chosen ``HEADER_BYTES``, against the
+     - ``test=parse-edges`` at the chosen ``HEADER_BYTES``, against the
        specification's table of option lengths per stack.
    * - R12
      - The 256x64 is 42.0 um high, not whole rows of 0.27 um, so a stack
@@ -137,7 +138,7 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
        served, acknowledged and then erased by the clear.
      - serious
      - As R6, the core half holds every core access until the clear ends.
-     - ``test=core_reset``: a termination write in the first ``reg_clk`` cycle
+     - ``test=core-reset``: a termination write in the first ``reg_clk`` cycle
        after a core reset, read back after the clear, then a packet that must
        hit it.
    * - R15
