@@ -64,7 +64,10 @@
       "+test=parse-edges",
       "+test=random-program",
       "+test=register-map",
-      "+test=near-miss"
+      "+test=near-miss",
+      "+test=back-pressure +seed=2",
+      "+test=parse-edges +seed=2",
+      "+test=random-program +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
