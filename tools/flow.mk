@@ -63,3 +63,33 @@ $(BUILD)/eqcheck/passed: $(BUILD)/stamps/eqcheck
 	@echo "Proving the $(EQCHECK_STAGE) netlist equal to the RTL"
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml
 	touch $@
+
+# Simulation checks by poppy: the RTL's four-state start-up and a scan shift through the placed netlist
+SIM_BUILD ?= $(BUILD)/simchecks
+POPPY_SIM := poppy sim --timescale 1ns/1ps --threads $(THREADS)
+SCAN_NETLIST ?= $(BUILD)/6_detail_place.v
+SCAN_REFERENCE ?= $(SCAN_NETLIST)
+SCAN_DIR = $(SIM_BUILD)/scan_shift
+.PHONY: four_state four_state_bad_input scan_shift scan_shift_broken
+
+four_state:
+	@mkdir -p $(SIM_BUILD)/four_state
+	$(POPPY_SIM) --top four_state_tb $(RTL) $(wildcard tb/models/*.v) tests/four_state_tb.sv \
+		2>&1 | tee $(SIM_BUILD)/four_state/simulation.log
+
+four_state_bad_input:
+	SIM_BUILD=$(SIM_BUILD) tests/four_state_bad_input.sh
+
+# The placed netlist is written with the stage's database
+$(BUILD)/6_detail_place.v: $(BUILD)/6_detail_place.odb ;
+
+# Chains are traced from SCAN_REFERENCE, so that a broken copy given as SCAN_NETLIST is held to the intact lengths
+scan_shift: $(SCAN_NETLIST) $(SCAN_REFERENCE)
+	@mkdir -p $(SCAN_DIR)
+	tests/cell_models.sh $(SCAN_DIR)/cells.v
+	tclsh tests/scan_chains.tcl $(SCAN_REFERENCE) $(SCAN_DIR)/chains.f
+	$(POPPY_SIM) -nospecify --top scan_shift_tb $(SCAN_DIR)/cells.v $(wildcard tb/models/fakeram*.v) $(SCAN_NETLIST) \
+		tests/scan_shift_tb.sv -f $(SCAN_DIR)/chains.f 2>&1 | tee $(SCAN_DIR)/simulation.log
+
+scan_shift_broken: $(SCAN_NETLIST)
+	SIM_BUILD=$(SIM_BUILD) tests/scan_shift_broken.sh $(SCAN_NETLIST)
