@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Four-state check on broken RTL
+
+set -u
+
+repo=$(cd "$(dirname "$0")/.." && pwd)
+work=${SIM_BUILD:-$repo/build/simchecks}/four_state_bad_input
+patch_file=$repo/tests/cases/cls_tlast_no_reset.patch
+
+# Copy the RTL and take the reset off cls_tlast
+rm -rf "$work"
+mkdir -p "$work"
+cp -r "$repo/rtl" "$work/rtl"
+echo "applying $(basename "$patch_file") to a copy of the RTL in $work"
+if ! patch -p1 -d "$work" < "$patch_file"; then
+    echo "FAIL: the patch does not apply to the RTL"
+    exit 1
+fi
+
+# Run the check on the copy, which must fail on cls_tlast
+echo "running the four-state check on the broken copy"
+make -C "$repo" --no-print-directory four_state RTL="$(echo "$work"/rtl/*.v)" SIM_BUILD="$work/build" \
+    > "$work/check.log" 2>&1
+status=$?
+grep 'ERROR' "$work/check.log" | head -4
+grep '^four-state check' "$work/check.log"
+if [ "$status" -eq 0 ]; then
+    echo "FAIL: the four-state check passed RTL in which cls_tlast has no reset"
+    exit 1
+fi
+if ! grep -q 'ERROR: cls_tlast is unknown' "$work/check.log" || ! grep -q '^four-state check: FAIL' "$work/check.log"; then
+    echo "FAIL: the four-state check failed, but not on an unknown cls_tlast (see $work/check.log)"
+    exit 1
+fi
+echo "PASS: the four-state check fails when cls_tlast has no reset"
