@@ -30,8 +30,12 @@ echo "check function: started $(date +%T)"
 make --no-print-directory function > build/logs/check_function.log 2>&1 &
 function_job=$!
 
+run_step four_state four_state
+run_step four_state_bad_input four_state_bad_input
 run_step layout detail_place picture
 run_step equivalence equivalence
+run_step scan_shift scan_shift
+run_step scan_shift_broken scan_shift_broken
 run_step floorplan floorplan_check
 run_step floorplan_bad_input floorplan_check_test
 run_step early early
