@@ -208,6 +208,7 @@ module psaltery_tte #(
   tte_parse_tables u_parse_tables (
     .clk                    (core_clk),
     .reset                  (core_reset),
+    .scan_en                (scan_en),
     .access_request         (access_request),
     .access_write           (access_write),
     .access_address         (access_address),

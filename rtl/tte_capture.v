@@ -20,7 +20,7 @@ module tte_capture #(
   output reg  [7:0]                window_bytes,
   output reg  [7:0]                window_length,
   output reg                       beat_valid,
-  output reg  [511:0]              beat_data,
+  output wire [511:0]              beat_data,
   output reg  [9:0]                beat_flags,
   output reg                       packet_event,
   output reg                       discard_event
@@ -139,7 +139,9 @@ module tte_capture #(
 
   // Beat register
   // It also holds beat 0 of the current packet until beat 1 forms the window.
-  wire beat_clk;
+  // Hold the data inverted, so that copying the input register needs no inverter per bit.
+  reg  [511:0] beat_inverted;
+  wire         beat_clk;
 
   tte_clock_gate u_beat_gate (
     .clk         (clk),
@@ -149,9 +151,11 @@ module tte_capture #(
   );
 
   always @(posedge beat_clk) begin
-    beat_data <= input_data;
+    beat_inverted <= ~input_data;
     beat_flags <= {input_first, input_last, input_user & input_last, input_count};
   end
+
+  assign beat_data = ~beat_inverted;
 
   // Window register
   wire window_clk;

@@ -18,10 +18,10 @@ module tte_key #(
   input  wire [7:0]                walk_inner_offset,
   output reg                       key_valid,
   output reg                       key_lookup,
-  output reg  [155:0]              key,
-  output reg  [1:0]                key_tunnel_type,
-  output reg  [7:0]                key_inner_offset,
-  output reg  [7:0]                key_length
+  output wire [155:0]              key,
+  output wire [1:0]                key_tunnel_type,
+  output wire [7:0]                key_inner_offset,
+  output wire [7:0]                key_length
 );
 
   localparam WINDOW_BITS = HEADER_BYTES * 8;
@@ -104,7 +104,13 @@ module tte_key #(
   end
 
   // Key stage
-  wire key_clk;
+  // Hold the key stage inverted, so that copying the extract stage into it
+  // and on into the hash stage needs no inverter per bit.
+  reg  [155:0] key_inverted;
+  reg  [1:0]   tunnel_type_inverted;
+  reg  [7:0]   inner_offset_inverted;
+  reg  [7:0]   length_inverted;
+  wire         key_clk;
 
   tte_clock_gate u_key_gate (
     .clk         (clk),
@@ -124,10 +130,15 @@ module tte_key #(
   end
 
   always @(posedge key_clk) begin
-    key <= {extract_ipv6, 1'b0, extract_tunnel_type, extract_vni, extract_destination};
-    key_tunnel_type <= extract_tunnel_type;
-    key_inner_offset <= extract_inner_offset;
-    key_length <= extract_length;
+    key_inverted <= ~{extract_ipv6, 1'b0, extract_tunnel_type, extract_vni, extract_destination};
+    tunnel_type_inverted <= ~extract_tunnel_type;
+    inner_offset_inverted <= ~extract_inner_offset;
+    length_inverted <= ~extract_length;
   end
+
+  assign key = ~key_inverted;
+  assign key_tunnel_type = ~tunnel_type_inverted;
+  assign key_inner_offset = ~inner_offset_inverted;
+  assign key_length = ~length_inverted;
 
 endmodule

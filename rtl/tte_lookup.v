@@ -201,7 +201,7 @@ module tte_lookup (
   // Issue stage
   reg                issue_valid;
   reg                issue_lookup;
-  reg [KEY_BITS-1:0] issue_key;
+  reg [KEY_BITS-1:0] issue_key_inverted;
   reg [1:0]          issue_tunnel_type;
   reg [7:0]          issue_inner_offset;
   reg                issue_in_reach;
@@ -229,8 +229,10 @@ module tte_lookup (
     end
   end
 
+  // Hold the issue key inverted, so that it passes from the hash stage to the
+  // memory stage with no inverter per bit.
   always @(posedge issue_clk) begin
-    issue_key <= hash_key;
+    issue_key_inverted <= ~hash_key;
     issue_tunnel_type <= hash_tunnel_type;
     issue_inner_offset <= hash_inner_offset;
     issue_in_reach <= in_reach_next;
@@ -320,7 +322,7 @@ module tte_lookup (
   end
 
   always @(posedge memory_clk) begin
-    memory_key <= issue_key;
+    memory_key <= ~issue_key_inverted;
     memory_tunnel_type <= issue_tunnel_type;
     memory_inner_offset <= issue_inner_offset;
     memory_in_reach <= issue_in_reach;

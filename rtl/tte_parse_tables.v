@@ -3,6 +3,7 @@
 module tte_parse_tables (
   input  wire               clk,
   input  wire               reset,
+  input  wire               scan_en,
   input  wire               access_request,
   input  wire               access_write,
   input  wire [15:0]        access_address,
@@ -71,53 +72,80 @@ module tte_parse_tables (
   assign parse_enable = control_enable;
 
   // Write the profiles
-  reg [16*32-1:0] profile_table;
+  // Each table word loads through its own clock gate and is held inverted,
+  // so a bit needs neither a hold multiplexer nor an inverter at its output.
+  wire [16*32-1:0] profile_inverted;
 
   genvar t;
   generate
     for (t = 0; t < 16; t = t + 1) begin : gen_profile
-      always @(posedge clk) begin
-        if (reset) begin
-          profile_table[32*t +: 32] <= 32'd0;
-        end else if (table_update & profile_select & (profile_index == t)) begin
-          profile_table[32*t +: 32] <= access_write_data;
-        end
+      wire       profile_clk;
+      reg [31:0] word_inverted;
+
+      tte_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (reset | (table_update & profile_select & (profile_index == t))),
+        .test_enable (scan_en),
+        .gated_clk   (profile_clk)
+      );
+
+      always @(posedge profile_clk) begin
+        word_inverted <= reset ? 32'hFFFFFFFF : ~access_write_data;
       end
+
+      assign profile_inverted[32*t +: 32] = word_inverted;
     end
   endgenerate
 
-  assign profiles = profile_table;
+  assign profiles = ~profile_inverted;
 
   // Write the level entries
   genvar i;
   generate
     for (i = 0; i < 48; i = i + 1) begin : gen_entry
-      reg [31:0] match_word;
-      reg [11:0] type_word;
-      reg        valid;
+      wire       match_clk;
+      wire       type_clk;
+      wire       valid_clk;
+      reg [31:0] match_inverted;
+      reg [11:0] type_inverted;
+      reg        valid_inverted;
       wire       selected = table_update & entry_select & (entry_index == i);
 
-      always @(posedge clk) begin
-        if (selected & ~word_select) begin
-          match_word <= access_write_data;
-        end
+      tte_clock_gate u_match_gate (
+        .clk         (clk),
+        .enable      (selected & ~word_select),
+        .test_enable (scan_en),
+        .gated_clk   (match_clk)
+      );
+
+      tte_clock_gate u_type_gate (
+        .clk         (clk),
+        .enable      (selected & word_select),
+        .test_enable (scan_en),
+        .gated_clk   (type_clk)
+      );
+
+      // Give VALID its own gate, since a reset clears it and leaves the type as it was
+      tte_clock_gate u_valid_gate (
+        .clk         (clk),
+        .enable      (reset | (selected & word_select)),
+        .test_enable (scan_en),
+        .gated_clk   (valid_clk)
+      );
+
+      always @(posedge match_clk) begin
+        match_inverted <= ~access_write_data;
       end
 
-      always @(posedge clk) begin
-        if (selected & word_select) begin
-          type_word <= access_write_data[11:0];
-        end
+      always @(posedge type_clk) begin
+        type_inverted <= ~access_write_data[11:0];
       end
 
-      always @(posedge clk) begin
-        if (reset) begin
-          valid <= 1'b0;
-        end else if (selected & word_select) begin
-          valid <= access_write_data[31];
-        end
+      always @(posedge valid_clk) begin
+        valid_inverted <= reset | ~access_write_data[31];
       end
 
-      assign level_entries[64*i +: 64] = {valid, 19'd0, type_word, match_word};
+      assign level_entries[64*i +: 64] = {~valid_inverted, 19'd0, ~type_inverted, ~match_inverted};
     end
   endgenerate
 
@@ -131,7 +159,7 @@ module tte_parse_tables (
     end else if (status_select) begin
       read_word = {31'd0, write_refused};
     end else if (profile_select) begin
-      read_word = profile_table[32*profile_index +: 32];
+      read_word = profiles[32*profile_index +: 32];
     end else if (entry_select) begin
       read_word = level_entries[64*entry_index + 32*word_select +: 32];
     end

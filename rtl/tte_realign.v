@@ -16,10 +16,10 @@ module tte_realign (
   input  wire [20:0]   prefetch_count,
   output wire          prefetch_pop,
   input  wire          cls_tready,
-  output reg  [511:0]  cls_tdata,
-  output reg  [63:0]   cls_tkeep,
+  output wire [511:0]  cls_tdata,
+  output wire [63:0]   cls_tkeep,
   output reg           cls_tlast,
-  output reg  [31:0]   cls_tuser,
+  output wire [31:0]   cls_tuser,
   output reg           cls_tvalid,
   output reg           packet_released
 );
@@ -264,10 +264,12 @@ module tte_realign (
   // Skid register
   // The stages above stall on the registered skid_valid, so cls_tready
   // reaches only the output gate and two control flops.
-  reg  [511:0] skid_data;
-  reg  [63:0]  skid_keep;
+  // Hold the skid and output words inverted, so that the copy from the shift
+  // stage and the output pins need no inverter per bit.
+  reg  [511:0] skid_data_inverted;
+  reg  [63:0]  skid_keep_inverted;
   reg          skid_last;
-  reg  [31:0]  skid_user;
+  reg  [31:0]  skid_user_inverted;
   wire         skid_clk;
   wire         stage_fire = shift_valid & advance;
   wire         output_free = ~cls_tvalid | cls_tready;
@@ -282,14 +284,21 @@ module tte_realign (
   );
 
   always @(posedge skid_clk) begin
-    skid_data <= shift_data;
-    skid_keep <= shift_keep;
+    skid_data_inverted <= ~shift_data;
+    skid_keep_inverted <= ~shift_keep;
     skid_last <= shift_last;
-    skid_user <= shift_user;
+    skid_user_inverted <= ~shift_user;
   end
 
+  wire [511:0] skid_data = ~skid_data_inverted;
+  wire [63:0]  skid_keep = ~skid_keep_inverted;
+  wire [31:0]  skid_user = ~skid_user_inverted;
+
   // Output registers
-  wire output_clk;
+  reg  [511:0] output_data_inverted;
+  reg  [63:0]  output_keep_inverted;
+  reg  [31:0]  output_user_inverted;
+  wire         output_clk;
 
   // Reset tlast with tvalid so that no control output is unknown after reset
   always @(posedge clk) begin
@@ -314,9 +323,13 @@ module tte_realign (
   );
 
   always @(posedge output_clk) begin
-    cls_tdata <= skid_valid ? skid_data : shift_data;
-    cls_tkeep <= skid_valid ? skid_keep : shift_keep;
-    cls_tuser <= skid_valid ? skid_user : shift_user;
+    output_data_inverted <= ~(skid_valid ? skid_data : shift_data);
+    output_keep_inverted <= ~(skid_valid ? skid_keep : shift_keep);
+    output_user_inverted <= ~(skid_valid ? skid_user : shift_user);
   end
+
+  assign cls_tdata = ~output_data_inverted;
+  assign cls_tkeep = ~output_keep_inverted;
+  assign cls_tuser = ~output_user_inverted;
 
 endmodule
