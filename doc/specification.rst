@@ -367,19 +367,19 @@ out the clock tree, which comes later. The core is then:
             and 5 rows (1.35 um) on the north and south
 
 The margin keeps the core on both grids and holds the pins. ``A_cells`` comes
-from the placed netlist at ``HEADER_BYTES`` = 80 (run r01): scan flops,
+from the placed netlist at ``HEADER_BYTES`` = 80 (run r02): scan flops,
 logic, port and repair buffers, clock gates and taps.
 
 ================================= ====================================
 Quantity                          Value
 ================================= ====================================
-``A_cells`` (run r01)             12,577.7 um²
+``A_cells`` (run r02)             12,103 um²
 ``A_macros``                      10,499.6 um²
-``A_core``                        48,078 um²
-``H_core``                        195.75 um (725 rows)
-``W_core``                        245.43 um (4,545 sites)
-Core area and utilization         48,043 um², 48.03%
-Die                               248.022 by 198.45 um, 1.2498 to 1
+``A_core``                        47,090 um²
+``H_core``                        193.86 um (718 rows)
+``W_core``                        243.108 um (4,502 sites)
+Core area and utilization         47,129 um², 48.0%
+Die                               245.700 by 196.560 um, 1.25 to 1
 ================================= ====================================
 
 The standard cells take 24% of the core, so one point of utilization is about

@@ -11,4 +11,6 @@ Run   Commit     Stage reached      WNS (ps) TNS (ps) Hold (ps) Overflow   DRC  
 ===== ========== ================== ======== ======= ========= ========== ===== ============= ==========
 r01   b97fb10    detailed placement +87.2    0       not run   not run    not   49,220 die    r01_trial_placement/record.rst
                                                                            run
+r02   80e884e    detailed placement +67.3    0       not run   not run    not   48,294 die    r02_trimmed_outline/record.rst
+                                                                           run
 ===== ========== ================== ======== ======= ========= ========== ===== ============= ==========
