@@ -68,3 +68,37 @@ floorplan_check: $(BUILD)/6_detail_place.odb
 
 floorplan_check_test: $(BUILD)/6_detail_place.odb
 	PLACED_DEF=$(PLACED_DEF) tests/floorplan_bad_input.sh
+
+# Targets that the sign-off command does not judge: utilization at the end, the Vt mix, the cells that the
+# kit update bans and the clock trees. The end utilization and clock tree checks take the layouts of
+# later stages as they stand, and fail where none exists yet.
+ROUTED_DEF ?= $(BUILD)/10_final.def
+CLOCK_TREE_DEF ?= $(BUILD)/7_clock_tree.def
+CLOCK_SPEF ?=
+CELLS_DEF ?= $(PLACED_DEF)
+.PHONY: end_utilization_check end_utilization_check_test vt_check vt_check_test
+.PHONY: banned_cells banned_cells_test clock_check clock_check_test
+
+end_utilization_check:
+	ROUTED_DEF=$(ROUTED_DEF) openroad -exit -no_init checks/end_utilization.tcl
+
+end_utilization_check_test: $(BUILD)/6_detail_place.odb
+	PLACED_DEF=$(PLACED_DEF) ROUTED_DEF=$(ROUTED_DEF) tests/utilization_bad_input.sh
+
+vt_check: $(BUILD)/6_detail_place.odb
+	LAYOUT_DEF=$(CELLS_DEF) openroad -exit -no_init checks/vt_share.tcl
+
+vt_check_test: $(BUILD)/6_detail_place.odb
+	LAYOUT_DEF=$(CELLS_DEF) tests/vt_share_bad_input.sh
+
+banned_cells: $(BUILD)/6_detail_place.odb
+	LAYOUT_DEF=$(CELLS_DEF) openroad -exit -no_init checks/banned_cells.tcl
+
+banned_cells_test: $(BUILD)/6_detail_place.odb
+	LAYOUT_DEF=$(CELLS_DEF) tests/banned_cells_bad_input.sh
+
+clock_check:
+	CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) CLOCK_SPEF=$(CLOCK_SPEF) openroad -exit -no_init checks/clock_targets.tcl
+
+clock_check_test:
+	CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) tests/clock_targets_bad_input.sh

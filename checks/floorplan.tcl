@@ -1,113 +1,21 @@
 # Floorplan and scan targets
 
 set repo [file dirname [file dirname [file normalize [info script]]]]
-set results {}
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc um {dbu} {
-  return [expr {$dbu / double($::dbu)}]
-}
-
-proc plain_name {object} {
-  return [string map {\\ ""} [$object getName]]
-}
-
-proc box_um {box} {
-  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
-
-proc show {value} {
-  return [format %.3f $value]
-}
-
-# Run one check, and count an error inside it as a failure
-proc run_check {name body} {
-  puts "--- $name"
-  set ::problems {}
-  if {[catch {uplevel #0 $body} message]} {
-    lappend ::problems "could not run: $message"
-  }
-  if {[llength $::problems] == 0} {
-    puts "check $name: PASS"
-    lappend ::results [list $name PASS]
-  } else {
-    foreach problem [lrange $::problems 0 19] {
-      puts "  error: $problem"
-    }
-    if {[llength $::problems] > 20} {
-      puts "  ... and [expr {[llength $::problems] - 20}] more"
-    }
-    puts "check $name: FAIL"
-    lappend ::results [list $name FAIL]
-  }
-}
-
-proc problem {text} {
-  lappend ::problems $text
-}
-
-proc finish {} {
-  set failed {}
-  foreach result $::results {
-    if {[lindex $result 1] ne "PASS"} {
-      lappend failed [lindex $result 0]
-    }
-  }
-  if {[llength $failed] == 0} {
-    puts "floorplan check: PASS ([llength $::results] checks)"
-    exit 0
-  }
-  puts "floorplan check: FAIL ([join $failed {, }])"
-  exit 1
-}
+source [file join $repo checks common.tcl]
 
 # Read the kit and the placed design
-set platform [setting PLATFORM_DIR [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
-set platform_lef [file join $platform lef]
-set tech_lef [setting TECH_LEF [file join $platform_lef asap7_tech_1x_201209.lef]]
-set cell_lefs [setting CELL_LEFS [lsort [glob -nocomplain [file join $platform_lef asap7sc7p5t_28_*_1x_*.lef]]]]
-set macro_lefs [setting MACRO_LEFS [lmap macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_64x21} {
-  file join $platform_lef $macro.lef
-}]]
 set placed_def [setting PLACED_DEF ""]
 
 run_check design {
-  if {$placed_def eq ""} {
-    error "PLACED_DEF is not set"
-  }
-  foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
-    if {![file readable $lef]} {
-      error "cannot read $lef"
-    }
-  }
-  if {![file readable $placed_def]} {
-    error "cannot read $placed_def"
-  }
-  puts "reading [llength $cell_lefs] cell LEFs, [llength $macro_lefs] macro LEFs and $placed_def"
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-  }
-  read_def $placed_def
-  set block [ord::get_db_block]
-  if {$block eq "NULL"} {
-    error "no design in $placed_def"
-  }
+  read_layout PLACED_DEF $placed_def
 }
 
-if {[lindex $results end 1] ne "PASS"} {
-  finish
+if {![last_check_passed]} {
+  finish "floorplan check"
 }
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
 set die [box_um [$block getDieArea]]
 set core [box_um [$block getCoreArea]]
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -167,30 +75,23 @@ proc macros_of {role} {
 }
 
 run_check utilization {
-  set cell_area 0.0
-  set macro_area 0.0
-  set cells 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
-    } elseif {![$master isFiller] && ![string match DECAP* [$master getName]]} {
-      set cell_area [expr {$cell_area + $area}]
-      incr cells
-    }
-  }
-  set width [expr {[lindex $core 2] - [lindex $core 0]}]
-  set height [expr {[lindex $core 3] - [lindex $core 1]}]
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+  set measured [utilization $block]
+  dict with measured {}
   set aspect [expr {$width / $height}]
+  set die_width [expr {[lindex $die 2] - [lindex $die 0]}]
+  set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
+  set die_aspect [expr {$die_width / $die_height}]
   puts "  $cells cells [show $cell_area] um2, macros [show $macro_area] um2, core [show $width] x [show $height] um"
-  puts "  utilization [format %.2f $utilization]% (48 +/- 2), aspect [format %.4f $aspect] (1.25 +/- 1%)"
-  if {abs($utilization - 48.0) > 2.0} {
-    problem "utilization [format %.2f $utilization]% lies outside 46% to 50%"
+  puts "  utilization [format %.2f $percent]% (48 +/- 2), aspect [format %.4f $aspect] (1.25 +/- 1%)"
+  puts "  die [show $die_width] x [show $die_height] um, aspect [format %.4f $die_aspect] (1.25 +/- 1%)"
+  if {abs($percent - 48.0) > 2.0} {
+    problem "utilization [format %.2f $percent]% lies outside 46% to 50%"
   }
   if {abs($aspect / 1.25 - 1.0) > 0.01} {
     problem "core aspect ratio [format %.4f $aspect] is not 1.25 within 1%"
+  }
+  if {abs($die_aspect / 1.25 - 1.0) > 0.01} {
+    problem "die aspect ratio [format %.4f $die_aspect] is not 1.25 within 1%"
   }
 }
 
@@ -723,4 +624,4 @@ run_check routing_layers {
   puts "  $pins pin shapes and $wires signal wire segments checked"
 }
 
-finish
+finish "floorplan check"
