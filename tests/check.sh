@@ -38,6 +38,10 @@ run_step scan_shift scan_shift
 run_step scan_shift_broken scan_shift_broken
 run_step floorplan floorplan_check
 run_step floorplan_bad_input floorplan_check_test
+run_step vt_share vt_check
+run_step vt_share_bad_input vt_check_test
+run_step banned_cells banned_cells
+run_step banned_cells_bad_input banned_cells_test
 run_step early early
 
 # Collect the function checks
