@@ -35,6 +35,10 @@ $(eval $(call layout_stage,3_scan_swap,scan_swap,$(BUILD)/2_floorplan.odb,))
 $(eval $(call layout_stage,4_global_place,global_place,$(BUILD)/3_scan_swap.odb,$(CHECKED_CONSTRAINTS) flow/checks.tcl))
 $(eval $(call layout_stage,5_scan_chains,scan_chains,$(BUILD)/4_global_place.odb,$(CHECKED_CONSTRAINTS)))
 $(eval $(call layout_stage,6_detail_place,detail_place,$(BUILD)/5_scan_chains.odb,$(CHECKED_CONSTRAINTS) flow/checks.tcl))
+$(eval $(call layout_stage,7_clock_tree,clock_tree,$(BUILD)/6_detail_place.odb,$(CHECKED_CONSTRAINTS) flow/checks.tcl flow/figures.tcl))
+$(eval $(call layout_stage,8_global_route,global_route,$(BUILD)/7_clock_tree.odb,$(CHECKED_CONSTRAINTS) flow/checks.tcl flow/figures.tcl))
+$(eval $(call layout_stage,9_detail_route,detail_route,$(BUILD)/8_global_route.odb,$(CHECKED_CONSTRAINTS) flow/checks.tcl flow/figures.tcl))
+$(eval $(call layout_stage,10_final,final,$(BUILD)/9_detail_route.odb,$(BUILD)/9_detail_route.spef $(CHECKED_CONSTRAINTS) flow/checks.tcl flow/figures.tcl))
 
 # Equivalence of a layout stage's netlist to the RTL, by default the last. The checker refuses links and
 # inputs in its own folder, so it runs in the real folder behind the build link with its inputs one below.
