@@ -5,6 +5,7 @@ HEADER_BYTES ?=
 THREADS ?= 4
 RTL ?= $(sort $(wildcard rtl/*.v))
 BUILD := build
+export BUILD
 comma := ,
 space := $(subst ,, )
 SHELL := /bin/bash
@@ -13,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan_swap global_place scan_chains detail_place picture equivalence clean FORCE
+.PHONY: all synth floorplan scan_swap global_place scan_chains detail_place clock_tree global_route detail_route final gds picture final_picture equivalence clean FORCE
 
 all: detail_place picture
 
@@ -33,6 +34,11 @@ scan_swap: $(BUILD)/3_scan_swap.odb
 global_place: $(BUILD)/4_global_place.odb
 scan_chains: $(BUILD)/5_scan_chains.odb
 detail_place: $(BUILD)/6_detail_place.odb
+clock_tree: $(BUILD)/7_clock_tree.odb
+global_route: $(BUILD)/8_global_route.odb
+detail_route: $(BUILD)/9_detail_route.odb
+final: $(BUILD)/10_final.odb
+gds: $(BUILD)/$(DESIGN).gds
 picture: $(BUILD)/6_detail_place.png
 
 # Draw the placed layout
@@ -41,6 +47,24 @@ $(BUILD)/stamps/picture: $(BUILD)/6_detail_place.odb FORCE
 
 $(BUILD)/6_detail_place.png: $(BUILD)/stamps/picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_detail_place.def openroad -no_splash -exit flow/picture.tcl
+
+# Draw the final layout
+$(BUILD)/stamps/final_picture: $(BUILD)/10_final.odb FORCE
+	$(call stamp,$(BUILD)/10_final.def flow/picture.tcl,$(shell openroad -version))
+
+final_picture: $(BUILD)/10_final.png
+
+$(BUILD)/10_final.png: $(BUILD)/stamps/final_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/10_final.def openroad -no_splash -exit flow/picture.tcl
+
+# Merge the final layout with the cells' own layouts
+$(BUILD)/stamps/gds: $(BUILD)/10_final.odb FORCE
+	$(call stamp,$(BUILD)/10_final.def flow/stream_gds.py,$(shell klayout -v))
+
+$(BUILD)/$(DESIGN).gds: $(BUILD)/stamps/gds
+	@echo "Streaming $(DESIGN) to GDS"
+	klayout -zz -r flow/stream_gds.py -rd platform=$(PLATFORM_DIR) -rd design=$(DESIGN) -rd macros="$(MACROS)" \
+		-rd layout_def=$(BUILD)/10_final.def -rd layout_gds=$@ 2>&1 | tee $(BUILD)/logs/gds.log
 
 clean:
 	rm -rf $(BUILD)/*
@@ -52,7 +76,7 @@ clean:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 PLACED_DEF := $(BUILD)/6_detail_place.def
-.PHONY: check function early floorplan_check floorplan_check_test
+.PHONY: check function early floorplan_check floorplan_check_test signoff
 
 check:
 	tests/check.sh
@@ -62,6 +86,10 @@ function:
 
 early: $(BUILD)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
+
+# Build the layout to GDS and run every check of the sign-off command on it, outside CI
+signoff: $(BUILD)/$(DESIGN).gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)
 
 floorplan_check: $(BUILD)/6_detail_place.odb
 	PLACED_DEF=$(PLACED_DEF) openroad -exit -no_init checks/floorplan.tcl

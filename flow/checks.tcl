@@ -31,6 +31,38 @@ foreach exception $timing_exceptions {
 # Fail on unconstrained endpoints, unclocked registers and ports without a delay
 puts "Checking for unconstrained endpoints"
 with_output_to_variable setup_report { check_setup -verbose }
+
+# Drop the input ports that drive nothing. Once the port delays count from a register clock pin, the
+# timer of the layout tool lists these as unconstrained endpoints, and OpenROAD's own timer does not.
+set unloaded {}
+foreach port [all_inputs] {
+    set net [[ord::get_db_block] findNet [get_full_name $port]]
+    if {$net ne "NULL" && ![llength [$net getITerms]]} {
+        lappend unloaded [get_full_name $port]
+    }
+}
+set groups {}
+foreach line [split $setup_report "\n"] {
+    if {[string match "  *" $line]} {
+        lset groups end 1 [concat [lindex $groups end 1] [list [string trim $line]]]
+    } elseif {[string trim $line] ne ""} {
+        lappend groups [list $line {}]
+    }
+}
+set kept_lines {}
+foreach group $groups {
+    lassign $group heading names
+    set left {}
+    foreach name $names {
+        if {$name ni $unloaded} {
+            lappend left "  $name"
+        }
+    }
+    if {![llength $names] || [llength $left]} {
+        lappend kept_lines $heading {*}$left
+    }
+}
+set setup_report [join $kept_lines "\n"]
 if {[string trim $setup_report] ne ""} {
     puts $setup_report
     fail "the timing setup is incomplete"
