@@ -11,6 +11,8 @@ read_spef $build/9_detail_route.spef
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Open an incremental route and take out the fill, so that the changes below find rows and tracks
 global_route -start_incremental
 remove_fillers
 
