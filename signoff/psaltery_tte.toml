@@ -5,7 +5,8 @@ patience = 3
 
 [files]
 synth = "build/1_synth.v"
-def = "build/6_detail_place.def"
+def = "build/10_final.def"
+gds = "build/psaltery_tte.gds"
 
 # Modes
 [[mode]]
