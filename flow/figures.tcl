@@ -124,3 +124,35 @@ proc report_cell_figures {} {
     }
     puts [format "Cells: %d placed, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 }
+
+# Route a stage in detail, write its layout and report it on the extracted wires
+proc route_and_report {stage} {
+    global build platform fill_cells corners
+    detailed_route -output_drc $build/reports/$stage.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -verbose 1
+    set antenna_violations [check_antennas -report_file $build/reports/$stage.antenna.rpt]
+    set report [open $build/reports/$stage.drc.rpt]
+    set router_violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+
+    # Write the layout before extraction, which drops the router's patches
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+    write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fill_cells] $build/$stage.v
+
+    # Report timing, clocks and cells on the extracted wires
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/$stage.spef
+    read_spef $build/$stage.spef
+    report_corner_timing $corners
+    report_clock_figures $corners
+    report_macro_clocks $corners 15.0
+    report_cell_figures
+    report_checks -path_delay max -group_path_count 5 -sort_by_slack -format summary > $build/reports/$stage.worst.rpt
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack -format summary > $build/reports/$stage.hold.rpt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/reports/$stage.paths.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$stage.electrical.rpt
+    report_design_area
+    puts "Router violations: $router_violations"
+    puts "Antenna violations: $antenna_violations"
+}

@@ -77,33 +77,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/10_final.congestion.rpt
-detailed_route -output_drc $build/reports/10_final.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set antenna_violations [check_antennas -report_file $build/reports/10_final.antenna.rpt]
-set report [open $build/reports/10_final.drc.rpt]
-set router_violations [regexp -all -line {^violation type} [read $report]]
-close $report
-
-# Write the final layout before extraction, which drops the router's patches
-write_db $build/10_final.odb
-write_def $build/10_final.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fill_cells] $build/10_final.v
-
-# Report timing, clocks and cells on the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_final.spef
-read_spef $build/10_final.spef
 puts "Hold buffers: $hold_buffers"
-report_corner_timing $corners
-report_clock_figures $corners
-report_macro_clocks $corners 15.0
-report_cell_figures
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format summary > $build/reports/10_final.worst.rpt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format summary > $build/reports/10_final.hold.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/reports/10_final.paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/10_final.electrical.rpt
-report_design_area
-puts "Router violations: $router_violations"
-puts "Antenna violations: $antenna_violations"
+route_and_report 10_final
 
 set cells_legal 1
 source flow/checks.tcl
