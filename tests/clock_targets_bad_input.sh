@@ -1,44 +1,26 @@
 #!/usr/bin/env bash
 # Clock tree check on a tree with one register moved to the clock port
 
-set -u
+source "$(dirname "$0")/bad_input_common.sh"
 
-repo=$(cd "$(dirname "$0")/.." && pwd)
 clock_tree_def=${CLOCK_TREE_DEF:-$repo/build/7_clock_tree.def}
-work=$(mktemp -d /tmp/clock_targets_bad_input.XXXXXX)
-trap 'rm -rf "$work"' EXIT
+check_script=clock_targets.tcl
+check_variable=CLOCK_TREE_DEF
+check_environment=(CLOCK_SPEF=)
+report_lines='^(check |clock tree check|  error|  [0-9]+ registers)'
 
-# Run the check on one DEF with estimated wires, keeping its report
-run_check() {
-    local name=$1
-    (cd "$repo" && CLOCK_TREE_DEF="$work/$name.def" CLOCK_SPEF= openroad -exit -no_init checks/clock_targets.tcl) \
-        > "$work/$name.log" 2>&1
-}
-
-show_report() {
-    local name=$1
-    echo "report of the $name layout:"
-    grep -E '^(check |clock tree check|  error|  [0-9]+ registers)' "$work/$name.log" | head -20
-}
-
-if [ ! -r "$clock_tree_def" ]; then
-    echo "FAIL: no clock tree layout at $clock_tree_def"
-    exit 1
-fi
+require_layout "$clock_tree_def" "clock tree layout"
 cp "$clock_tree_def" "$work/tree.def"
 
 # Check that a missing layout fails
 echo "running the clock tree check without a layout"
-if run_check missing; then
+if run_script missing; then
     echo "FAIL: the check passed without a layout"
     exit 1
 fi
+echo "report of the missing layout:"
 show_report missing
-if ! grep -q "^check design: FAIL" "$work/missing.log" || ! grep -q "cannot read" "$work/missing.log"; then
-    echo "FAIL: the missing layout did not fail in design"
-    exit 1
-fi
-echo "the missing layout fails in design, as it should"
+confirm_failure missing design "cannot read"
 
 # Move the clock pin of the first scan flop from its leaf buffer onto the core_clk port's net
 flop=$(sed -nE '/^COMPONENTS/,/^END COMPONENTS/ s/^ *- (\S+) SDFH\S+ .*/\1/p' "$work/tree.def" | head -1)
@@ -60,12 +42,14 @@ fi
 
 # Run the real and the broken layouts side by side
 echo "running the clock tree check on the real and the moved layouts"
-run_check tree &
+run_script tree &
 tree_job=$!
-run_check moved
+run_script moved
 wait "$tree_job"
-show_report tree
-show_report moved
+for name in tree moved; do
+    echo "report of the $name layout:"
+    show_report "$name"
+done
 
 # The real tree must keep its skew, so that the break shows
 if ! grep -q "^  [0-9]* registers, insertion" "$work/tree.log" || grep -q "error: skew of core_clk" "$work/tree.log"; then

@@ -1,44 +1,15 @@
 #!/usr/bin/env bash
 # Floorplan check on broken layouts
 
-set -u
+source "$(dirname "$0")/bad_input_common.sh"
 
-repo=$(cd "$(dirname "$0")/.." && pwd)
 placed_def=${PLACED_DEF:-$repo/build/6_detail_place.def}
-work=$(mktemp -d /tmp/floorplan_bad_input.XXXXXX)
-trap 'rm -rf "$work"' EXIT
+check_script=floorplan.tcl
+check_variable=PLACED_DEF
+check_title="the floorplan check"
+report_lines='^(check |floorplan check|  error)'
 
-# Run the check on one DEF, keeping its report
-run_check() {
-    local name=$1
-    echo "running the floorplan check on the $name layout"
-    (cd "$repo" && PLACED_DEF="$work/$name.def" openroad -exit -no_init checks/floorplan.tcl) \
-        > "$work/$name.log" 2>&1
-    local status=$?
-    grep -E '^(check |floorplan check|  error)' "$work/$name.log" | head -20
-    return $status
-}
-
-# Pass only when the broken layout fails in the check named
-expect_failure() {
-    local name=$1
-    local check=$2
-    local message=$3
-    if run_check "$name"; then
-        echo "FAIL: the check passed the $name layout"
-        exit 1
-    fi
-    if ! grep -q "^check $check: FAIL" "$work/$name.log" || ! grep -qF "$message" "$work/$name.log"; then
-        echo "FAIL: the $name layout did not fail in $check with '$message'"
-        exit 1
-    fi
-    echo "the $name layout fails in $check, as it should"
-}
-
-if [ ! -r "$placed_def" ]; then
-    echo "FAIL: no placed DEF at $placed_def"
-    exit 1
-fi
+require_layout "$placed_def" "placed DEF"
 cp "$placed_def" "$work/placed.def"
 
 # Make sure the checks that the breaks aim at pass on the placed layout
@@ -72,6 +43,6 @@ if cmp -s "$work/placed.def" "$work/pin.def"; then
     echo "FAIL: mac_tdata[5] did not move"
     exit 1
 fi
-expect_failure pin pin_edges "mac_tdata[5] is on the east edge, expected west"
+expect_failure pin pin_edges 'mac_tdata\[5\] is on the east edge, expected west'
 
 echo "PASS: the floorplan check fails on both broken layouts"

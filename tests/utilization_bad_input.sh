@@ -1,49 +1,14 @@
 #!/usr/bin/env bash
 # Utilization checks on broken layouts
 
-set -u
+source "$(dirname "$0")/bad_input_common.sh"
 
-repo=$(cd "$(dirname "$0")/.." && pwd)
 placed_def=${PLACED_DEF:-$repo/build/6_detail_place.def}
 routed_def=${ROUTED_DEF:-$repo/build/10_final.def}
-work=$(mktemp -d /tmp/utilization_bad_input.XXXXXX)
-trap 'rm -rf "$work"' EXIT
-
-# Run one check script with one layout, keeping its report
-run_check() {
-    local name=$1
-    local script=$2
-    local variable=$3
-    local def=$4
-    echo "running $script on the $name layout"
-    (cd "$repo" && env "$variable=$def" openroad -exit -no_init "checks/$script") > "$work/$name.log" 2>&1
-    local status=$?
-    grep -E '^(check |.* check: |  error)' "$work/$name.log" | head -20
-    return $status
-}
-
-# Pass only when the broken layout fails in the check named
-expect_failure() {
-    local name=$1
-    local check=$2
-    local message=$3
-    shift 3
-    if run_check "$name" "$@"; then
-        echo "FAIL: the check passed the $name layout"
-        exit 1
-    fi
-    if ! grep -q "^check $check: FAIL" "$work/$name.log" || ! grep -qF "$message" "$work/$name.log"; then
-        echo "FAIL: the $name layout did not fail in $check with '$message'"
-        exit 1
-    fi
-    echo "the $name layout fails in $check, as it should"
-}
+report_lines='^(check |.* check: |  error)'
 
 for def in "$placed_def" "$routed_def"; do
-    if [ ! -r "$def" ]; then
-        echo "FAIL: no layout at $def"
-        exit 1
-    fi
+    require_layout "$def" layout
 done
 cp "$placed_def" "$work/placed.def"
 
