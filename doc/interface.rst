@@ -269,7 +269,11 @@ A core access when the core reset ends               Served after the clear, as 
 A register access when the register reset ends       Served normally from the first cycle in which the register block is
                                                      out of reset.
 A core reset between a core access and its           An access that ran before the reset is acknowledged and is not run
-acknowledge                                          again. Its effect on core state is then cleared by the reset.
+acknowledge                                          again. Its effect on core state is then cleared by the reset. An
+                                                     access still running when the reset comes, such as a table read
+                                                     waiting for its SRAM result, runs again after the clear and is
+                                                     then acknowledged, so the register port never waits for a result
+                                                     that the reset lost.
 A register reset while a core access waits           The register block forgets the access and never acknowledges it.
                                                      The core drops it if it has not yet run. A table write that was
                                                      waiting for a free cycle therefore does not happen. The next access

@@ -231,8 +231,9 @@ inner offset, and enters the decision queue in packet order.
 
 A table access from the register port uses a cycle in which no lookup reads
 the SRAMs. A write writes both SRAMs of the bank; a read reads both. After
-``core_rst_n`` the lookup writes every entry of both banks invalid, one
-index per cycle for 256 cycles, before ``mac_tready`` can rise.
+``core_rst_n`` the lookup writes zeros to every entry of both banks, one
+index per cycle for 256 cycles, before ``mac_tready`` can rise. Every entry
+then reads 0 and is invalid.
 
 Delay buffer
 ------------
@@ -240,11 +241,22 @@ Delay buffer
 Every accepted beat goes into the delay buffer with its flags: first, last,
 error, and the byte count (1 to 64). The buffer is a FIFO of 64 two-beat
 words in four 64x256 SRAMs, with the flags of both beats and a half-word bit
-in the 64x21. The SRAMs are single-port, so cycles alternate between writing
-and reading. Each write slot writes the beats that arrived since the previous
-write slot: two as a full word, or one as a half word, so a lone beat never
-waits for a partner. Each read slot reads one word into a small flop prefetch
-that feeds the realigner.
+in the 64x21. The SRAMs are single-port, and a write takes the cycle over a
+read.
+
+A beat that arrives alone waits in a staging register and is written with
+the next beat as a full word, the staged beat in the lower half. A lone beat
+is written by itself as a half word only when the memory holds no other
+word, because the reader would otherwise wait for it. A half word costs a
+whole read for one beat, so a buffer full of half words would drain at half
+a beat per cycle, and short packets arriving under back-pressure would keep
+it there.
+
+Writes never fall in consecutive cycles, so at full rate every other cycle
+is free for a read. Reads may follow each other, so the reader catches up
+after a pause in the input. Each read moves one word into a five-entry flop
+prefetch that feeds the realigner, and a second read in a row is made only
+while the prefetch holds at most two beats.
 
 Realigner
 ---------

@@ -21,34 +21,31 @@ module tte_delay_buffer (
 
   genvar i;
 
-  // Alternate write and read slots
-  reg write_slot;
-
-  always @(posedge clk) begin
-    if (reset) begin
-      write_slot <= 1'b0;
-    end else begin
-      write_slot <= ~write_slot;
-    end
-  end
-
-  // Stage a beat that arrives in a read slot
+  // Stage a lone beat
   reg         staged;
   reg [511:0] staged_data;
   reg [9:0]   staged_flags;
+  reg         drained;
   wire        staged_clk;
+
+  // Write a pair, or a lone beat into an empty memory
+  // A half word costs a whole read for one beat, so a lone beat waits for its
+  // partner unless the reader has nothing else to read.
+  wire write_enable = staged & (beat_valid | drained);
+  wire write_half = ~beat_valid;
+  wire stage_beat = beat_valid & ~staged;
 
   always @(posedge clk) begin
     if (reset) begin
       staged <= 1'b0;
     end else begin
-      staged <= beat_valid & ~write_slot;
+      staged <= stage_beat | (staged & ~write_enable);
     end
   end
 
   tte_clock_gate u_staged_gate (
     .clk         (clk),
-    .enable      (beat_valid & ~write_slot),
+    .enable      (stage_beat),
     .test_enable (scan_en),
     .gated_clk   (staged_clk)
   );
@@ -58,23 +55,25 @@ module tte_delay_buffer (
     staged_flags <= beat_flags;
   end
 
-  // Form the word
-  // The older beat always goes in the lower half, so a half word holds its
-  // beat there and the upper half is left undefined.
-  wire         write_enable = write_slot & (staged | beat_valid);
-  wire         write_half = ~(staged & beat_valid);
-  wire [511:0] lower_data = staged ? staged_data : beat_data;
-  wire [9:0]   lower_flags = staged ? staged_flags : beat_flags;
-
   // Word positions
+  // Reads may follow each other, so that they catch up after a pause in the
+  // input. While a read is pending, read_address is one word ahead of
+  // read_count. When the prefetch drops the pending word, the read behind it
+  // is dropped too and read_address falls back to read_count. A second read
+  // in a row waits until the prefetch holds at most two beats, to save power.
+  reg  [4:0] entry_valid;
   reg  [6:0] write_count;
   reg  [6:0] read_count;
+  reg  [6:0] read_address;
   reg        read_pending;
-  wire       read_enable = ~write_slot & (write_count != read_count);
+  wire [6:0] stored_words = write_count - read_count;
+  wire       read_enable = ~write_enable & (write_count != read_address) & ~(read_pending & entry_valid[2]);
   wire       memory_enable = write_enable | read_enable;
-  wire [5:0] address = write_slot ? write_count[5:0] : read_count[5:0];
+  wire [5:0] address = write_enable ? write_count[5:0] : read_address[5:0];
 
   // Buffer memories
+  // The staged beat always takes the lower half and the arriving beat the
+  // upper half, so a half word holds its beat in the lower half.
   wire [511:0] read_lower;
   wire [511:0] read_upper;
   wire [20:0]  read_flags;
@@ -83,9 +82,9 @@ module tte_delay_buffer (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (memory_enable),
-    .write      (write_slot),
+    .write      (write_enable),
     .address    (address),
-    .write_data (lower_data[255:0]),
+    .write_data (staged_data[255:0]),
     .read_data  (read_lower[255:0])
   );
 
@@ -93,9 +92,9 @@ module tte_delay_buffer (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (memory_enable),
-    .write      (write_slot),
+    .write      (write_enable),
     .address    (address),
-    .write_data (lower_data[511:256]),
+    .write_data (staged_data[511:256]),
     .read_data  (read_lower[511:256])
   );
 
@@ -103,7 +102,7 @@ module tte_delay_buffer (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (memory_enable),
-    .write      (write_slot),
+    .write      (write_enable),
     .address    (address),
     .write_data (beat_data[255:0]),
     .read_data  (read_upper[255:0])
@@ -113,7 +112,7 @@ module tte_delay_buffer (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (memory_enable),
-    .write      (write_slot),
+    .write      (write_enable),
     .address    (address),
     .write_data (beat_data[511:256]),
     .read_data  (read_upper[511:256])
@@ -123,9 +122,9 @@ module tte_delay_buffer (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (memory_enable),
-    .write      (write_slot),
+    .write      (write_enable),
     .address    (address),
-    .write_data ({write_half, beat_flags, lower_flags}),
+    .write_data ({write_half, beat_flags, staged_flags}),
     .read_data  (read_flags)
   );
 
@@ -133,11 +132,9 @@ module tte_delay_buffer (
   wire [1:0] first_flags_unused = {read_flags[19], read_flags[9]};
 
   // Place the word read last cycle behind the beats that stay
-  // A read that finds no room is dropped and the same word is read again in
-  // the next read slot, because the memory output holds only until then.
-  // Five entries keep three beats ahead of the realigner at full rate even
-  // after a dropped read has moved the loads to the other cycle.
-  reg  [4:0] entry_valid;
+  // A word that finds no room is dropped and read again later, because the
+  // memory output holds only until the next read. Five entries keep three
+  // beats ahead of the realigner at full rate even after a dropped read.
   wire       read_half = read_flags[20];
 
   function [4:0] free_position;
@@ -170,19 +167,27 @@ module tte_delay_buffer (
   wire [4:0] kept_valid = prefetch_pop ? shifted_valid : entry_valid;
   wire       accept = |load_word;
 
+  // Prepare the next read address for both outcomes of the load
+  wire [6:0] address_kept = read_count + {6'd0, read_enable & ~read_pending};
+  wire [6:0] address_moved = read_count + {6'd0, read_enable} + 7'd1;
+
   always @(posedge clk) begin
     if (reset) begin
       write_count <= 7'd0;
       read_count <= 7'd0;
+      read_address <= 7'd0;
       read_pending <= 1'b0;
+      drained <= 1'b1;
       entry_valid <= 5'd0;
       buffer_ready <= 1'b0;
     end else begin
       write_count <= write_count + {6'd0, write_enable};
       read_count <= read_count + {6'd0, accept};
-      read_pending <= read_enable;
+      read_address <= accept ? address_moved : address_kept;
+      read_pending <= read_enable & (~read_pending | accept);
+      drained <= ~write_enable & (accept ? write_count == read_count + 7'd1 : write_count == read_count);
       entry_valid <= kept_valid | load_word;
-      buffer_ready <= (write_count - read_count) <= WORD_LIMIT;
+      buffer_ready <= stored_words <= WORD_LIMIT;
     end
   end
 
