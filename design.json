@@ -65,8 +65,8 @@
       "+test=random-program",
       "+test=register-map",
       "+test=near-miss",
+      "+test=throughput",
       "+test=back-pressure +seed=2",
-      "+test=parse-edges +seed=2",
       "+test=random-program +seed=2"
     ]
   },
