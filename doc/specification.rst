@@ -694,3 +694,12 @@ back the added wire capacitance without moving cells, and that costs about
 14 ps on the tightest paths, taking the wires as a fifth of their delay. The
 20 ps margin covers this loss and leaves a few picoseconds for the repair's
 own buffers.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f04d327, after the delay buffer change that
+pairs lone beats. From then on an RTL change needs a reason from a report, a
+review or a failing test, given in its commit message and in the record of
+the run that shows it. CI runs the coverage check with the bench from the
+freeze on.
