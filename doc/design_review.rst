@@ -160,3 +160,57 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
      - The macro clock pins join the register tree 30 to 50 ps early.
      - The clock-tree run record (macro clock arrival against the registers,
        hold buffer count).
+   * - R17
+     - At a window of 80 bytes, untagged IPv4 with 32 option bytes puts a
+       VXLAN header at byte 74 and its VNI at bytes 78 to 80. The walker's
+       own fields lie inside the window, but the VNI's last byte does not.
+       Read as zero, VNI 0x123456 would look up as 0x123400 and could hit
+       another tenant's entry.
+     - serious
+     - Already handled. A packet is looked up only when the destination and
+       all three VNI bytes lie inside the valid bytes, and the
+       specification's Parse program section gives the largest options that
+       are terminated at each stack.
+     - ``test=parse-edges``: VXLAN, GENEVE and NVGRE with 0 to 2 tags at the
+       largest terminated options (hit) and one unit more (miss, not looked
+       up), with entries for both the full and the cut VNI.
+   * - R18
+     - Plain Ethernet over GRE (protocol 0x6558, no key) to a terminated
+       address carries an inner MAC in the bytes where NVGRE has its VSID.
+       An inner multicast destination 01:00:5E matched an NVGRE entry with
+       VSID 0x01005E, and 4 bytes too many were stripped.
+     - serious
+     - Already handled. The parse program tests the GRE flags and version
+       (0x2000 under mask 0xF007) at one level and the protocol at the next,
+       so GRE without a key, or with a checksum or sequence number, is a
+       miss.
+     - ``test=parse-edges``: keyless GRE, GRE with checksum, with sequence
+       number, of version 1, and with another protocol, all to an installed
+       NVGRE entry whose VSID matches, pass as misses; NVGRE hits.
+   * - R19
+     - A core reset that falls while a table read waits for its SRAM result
+       clears the lookup's pipeline. If the core half still counted the
+       access as issued, it would wait for that result forever and block
+       the register port until a register reset.
+     - serious
+     - Already handled. The core half keeps only the pending access through
+       a core reset, and offers it again once the clear has ended, so an
+       access cut short runs again and is acknowledged. The interface
+       description's table of meeting requests says so.
+     - ``test=core-reset``: a core reset in each core cycle of a table read
+       (66 offsets) and of a table write (76 offsets); every access is
+       acknowledged and the port serves the next one.
+   * - R20
+     - Short packets arriving every second cycle under back-pressure each
+       became a half word in the delay buffer. Reads, which had every other
+       cycle, then returned one beat each, and the packet limit held the
+       input at the same half rate, so it never recovered: 128-byte packets
+       after a stall ran at 0.54 beats per cycle.
+     - serious
+     - Fixed in f04d327. A lone beat waits for its partner and is written
+       alone only when the memory holds no other word, a write takes the
+       cycle over a read, and reads may follow each other.
+     - ``test=throughput``: accepted beats per cycle over 1,200 cycles after
+       the sink opens, in six stall patterns, at least 0.95 over the window
+       and 0.98 over its last 1,000 cycles (0.971 to 0.998 now; 0.544 and
+       0.845 on the old buffer).
