@@ -1,9 +1,10 @@
 Psaltery-TTE design review
 ==========================
 
-The plan was reviewed before any design work by working concrete cases
-through it. This table keeps each fault that a case showed, how serious it
-is, the change made to the plan or the reason for none, and the bench run or
+The plan was reviewed by working concrete cases through it, before any
+design work (R1 to R16) and again during the first full pass (R17 to
+R20). This table keeps each fault that a case showed, how serious it is,
+the change made to the plan or the reason for none, and the bench run or
 flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
 
 .. list-table::
