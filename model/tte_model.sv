@@ -114,18 +114,33 @@ package tte_model_pkg;
     return {word1, word0};
   endfunction
 
+  // Level-entry word 1 bits that read defined values before any write: VALID and the reserved bits
+  localparam bit [31:0] ENTRY_DEFINED_BITS = 32'hFFFF_F000;
+
   class tte_model;
     int        header_bytes;
     bit        parse_enable;
     bit        write_refused;
     bit [31:0] profile[16];
     bit [31:0] entry_word[6][8][2];
+    bit [31:0] entry_known[6][8][2];
     bit [31:0] table_data[6];
     bit [191:0] bank[2][256];
 
     function new(int window = 96);
       header_bytes = window;
       clear();
+      power_up();
+    endfunction
+
+    // Mark the stored entry fields undefined, as at power-up
+    function void power_up();
+      for (int l = 0; l < 6; l++) begin
+        for (int e = 0; e < 8; e++) begin
+          entry_known[l][e][0] = 32'h0;
+          entry_known[l][e][1] = ENTRY_DEFINED_BITS;
+        end
+      end
     endfunction
 
     // Return the state after a core reset
@@ -171,6 +186,7 @@ package tte_model_pkg;
       other.write_refused = write_refused;
       other.profile = profile;
       other.entry_word = entry_word;
+      other.entry_known = entry_known;
       other.table_data = table_data;
       other.bank = bank;
       return other;
@@ -474,6 +490,7 @@ package tte_model_pkg;
           entry = ((int'(word_address) - int'(ADDR_ENTRY)) >> 3) & 7;
           word = ((int'(word_address) - int'(ADDR_ENTRY)) >> 2) & 1;
           entry_word[level][entry][word] = (word == 1) ? (data & 32'h8000_0FFF) : data;
+          entry_known[level][entry][word] = 32'hFFFF_FFFF;
         end
       end
     endfunction
@@ -500,6 +517,26 @@ package tte_model_pkg;
         return entry_word[level][entry][word];
       end
       return 32'h0;
+    endfunction
+
+    // Bits of a core register that the model knows, the rest being undefined since power-up
+    function bit [31:0] known_bits(bit [15:0] address);
+      bit [15:0] word_address;
+      int        level;
+      int        entry;
+      int        word;
+      word_address = {address[15:2], 2'b00};
+      if (!is_entry(word_address)) begin
+        return 32'hFFFF_FFFF;
+      end
+      level = (int'(word_address) - int'(ADDR_ENTRY)) >> 6;
+      entry = ((int'(word_address) - int'(ADDR_ENTRY)) >> 3) & 7;
+      word = ((int'(word_address) - int'(ADDR_ENTRY)) >> 2) & 1;
+      return entry_known[level][entry][word];
+    endfunction
+
+    function bit entry_word_known(int level, int entry, int word);
+      return entry_known[level][entry][word] == 32'hFFFF_FFFF;
     endfunction
   endclass
 
