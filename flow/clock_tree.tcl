@@ -185,6 +185,9 @@ foreach inst $macros {
     set_dont_touch [list [sta::db_to_sta_inst $pin_buffer] [sta::db_to_sta_inst $tap_buffer]]
 }
 
+# Order each scan chain by clock leaf, so that few shift hops cross the tree
+source flow/scan_reorder.tcl
+
 # Time the port budgets from the built tree
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
