@@ -327,7 +327,10 @@ on its data registers, with ``scan_en`` on the test enable. The flow replaces
 every flip-flop with a scan flip-flop after the floorplan and stitches 16
 chains by location after global placement: chains 0 to 14 on ``core_clk``
 and chain 15 on ``reg_clk``, so no chain needs a lockup latch, and no chain
-ends on a synchronizer's first stage. In shift mode the SRAM enables are held
+ends on a synchronizer's first stage. Once the clock tree is built, each
+chain is restitched leaf by leaf of the tree, keeping its registers, its
+ports and its last register, because a shift hop between two leaves needs
+hold buffers against the clock derates on their separate paths. In shift mode the SRAM enables are held
 off.
 
 Memories
