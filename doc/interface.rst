@@ -10,14 +10,14 @@ requests can meet on one address or resource.
 Clocks and resets
 -----------------
 
-=============== ========= =====================================================
-Port            Direction Description
-=============== ========= =====================================================
-``core_clk``    in        Stream and table clock, 1.0625 GHz (941 ps)
-``core_rst_n``  in        Core reset, active low, asserted asynchronously
-``reg_clk``     in        Register clock, 100 MHz, asynchronous to ``core_clk``
-``reg_rst_n``   in        Register reset, active low, asserted asynchronously
-=============== ========= =====================================================
+============== ========= =====================================================
+Port           Direction Description
+============== ========= =====================================================
+``core_clk``   in        Stream and table clock, 1.0625 GHz (941 ps)
+``core_rst_n`` in        Core reset, active low, asserted asynchronously
+``reg_clk``    in        Register clock, 100 MHz, asynchronous to ``core_clk``
+``reg_rst_n``  in        Register reset, active low, asserted asynchronously
+============== ========= =====================================================
 
 Each reset is sampled by a two-stage synchronizer in its own domain, so a
 reset acts two clock edges after the pin falls and ends two edges after it
@@ -27,16 +27,16 @@ clock running.
 MAC stream (west)
 -----------------
 
-================== ========= ==========================================================
-Port               Direction Description
-================== ========= ==========================================================
-``mac_tdata[511:0]`` in      Packet bytes; byte 0 of a beat is ``mac_tdata[7:0]``
-``mac_tkeep[63:0]``  in      Byte enables; all ones except on the last beat
-``mac_tlast``        in      Last beat of a packet
-``mac_tuser``        in      Frame error, read on the last beat only
-``mac_tvalid``       in      Beat valid
-``mac_tready``       out     Beat accepted when ``mac_tvalid`` and ``mac_tready`` are high
-================== ========= ==========================================================
+==================== ========= =============================================================
+Port                 Direction Description
+==================== ========= =============================================================
+``mac_tdata[511:0]`` in        Packet bytes; byte 0 of a beat is ``mac_tdata[7:0]``
+``mac_tkeep[63:0]``  in        Byte enables; all ones except on the last beat
+``mac_tlast``        in        Last beat of a packet
+``mac_tuser``        in        Frame error, read on the last beat only
+``mac_tvalid``       in        Beat valid
+``mac_tready``       out       Beat accepted when ``mac_tvalid`` and ``mac_tready`` are high
+==================== ========= =============================================================
 
 A packet is one or more beats ending with ``mac_tlast``. A packet may start on
 any beat. On the last beat ``mac_tkeep`` must be contiguous from bit 0 and
@@ -49,16 +49,16 @@ has ended.
 Classifier stream (east)
 ------------------------
 
-==================== ========= ===============================================
+==================== ========= ==========================================================
 Port                 Direction Description
-==================== ========= ===============================================
+==================== ========= ==========================================================
 ``cls_tdata[511:0]`` out       Packet bytes, inner frame first on a hit
 ``cls_tkeep[63:0]``  out       Byte enables; all ones except on the last beat
 ``cls_tlast``        out       Last beat of a packet
 ``cls_tuser[31:0]``  out       Packet result, see below
 ``cls_tvalid``       out       Beat valid
 ``cls_tready``       in        Beat taken when ``cls_tvalid`` and ``cls_tready`` are high
-==================== ========= ===============================================
+==================== ========= ==========================================================
 
 Every ``cls_`` output leaves from a register. Packets leave in the order in
 which they arrived. A miss leaves byte for byte as it came in. A hit leaves
@@ -80,16 +80,16 @@ Bits [31:1] are constant over a packet.
 Register port (north)
 ---------------------
 
-==================== ========= ==================================================
-Port                 Direction Description
-==================== ========= ==================================================
-``reg_req``          in        Access request, held until acknowledged
-``reg_we``           in        1 for a write, 0 for a read
-``reg_addr[15:0]``   in        Byte address; bits [1:0] are ignored
-``reg_wdata[31:0]``  in        Write data
-``reg_ack``          out       One-cycle acknowledge
-``reg_rdata[31:0]``  out       Read data, valid while ``reg_ack`` is high
-==================== ========= ==================================================
+=================== ========= ==========================================
+Port                Direction Description
+=================== ========= ==========================================
+``reg_req``         in        Access request, held until acknowledged
+``reg_we``          in        1 for a write, 0 for a read
+``reg_addr[15:0]``  in        Byte address; bits [1:0] are ignored
+``reg_wdata[31:0]`` in        Write data
+``reg_ack``         out       One-cycle acknowledge
+``reg_rdata[31:0]`` out       Read data, valid while ``reg_ack`` is high
+=================== ========= ==========================================
 
 All register signals are sampled on the rising edge of ``reg_clk``. An
 access starts when ``reg_req`` rises. Hold ``reg_we``, ``reg_addr`` and
@@ -115,13 +115,13 @@ allow, a core access may still run, but it is never acknowledged.
 Scan and test
 -------------
 
-================= ========= ===================================================
-Port              Direction Description
-================= ========= ===================================================
-``scan_en``       in        Scan shift enable; hold at 0 in functional mode
-``scan_in[15:0]`` in        Scan chain inputs
-``scan_out[15:0]`` out      Scan chain outputs
-================= ========= ===================================================
+================== ========= ===============================================
+Port               Direction Description
+================== ========= ===============================================
+``scan_en``        in        Scan shift enable; hold at 0 in functional mode
+``scan_in[15:0]``  in        Scan chain inputs
+``scan_out[15:0]`` out       Scan chain outputs
+================== ========= ===============================================
 
 Chains 0 to 14 are clocked by ``core_clk`` and chain 15 by ``reg_clk``. In
 shift mode, ``scan_en`` opens every clock gate and holds the SRAMs disabled.
