@@ -87,9 +87,23 @@ function:
 early: $(BUILD)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-# Build the layout to GDS and run every check of the sign-off command on it, outside CI
+# Build the layout to GDS and run every check of the sign-off command on it, then the project's own
+# checks on the final layout, outside CI
 signoff: $(BUILD)/$(DESIGN).gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory final_checks
+
+# The final netlist, DEF and parasitics are written with the final stage's database
+$(BUILD)/10_final.v $(BUILD)/10_final.def $(BUILD)/10_final.spef: $(BUILD)/10_final.odb ;
+
+# The project's checks on the final layout
+.PHONY: final_checks
+final_checks: $(BUILD)/10_final.v $(BUILD)/10_final.def $(BUILD)/10_final.spef
+	$(MAKE) --no-print-directory end_utilization_check ROUTED_DEF=$(BUILD)/10_final.def
+	$(MAKE) --no-print-directory clock_check CLOCK_TREE_DEF=$(BUILD)/10_final.def CLOCK_SPEF=$(BUILD)/10_final.spef
+	$(MAKE) --no-print-directory vt_check banned_cells CELLS_DEF=$(BUILD)/10_final.def
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(BUILD)/10_final.v
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=10_final
 
 floorplan_check: $(BUILD)/6_detail_place.odb
 	PLACED_DEF=$(PLACED_DEF) openroad -exit -no_init checks/floorplan.tcl
