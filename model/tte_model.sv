@@ -486,13 +486,20 @@ package tte_model_pkg;
         end else if (is_profile(word_address)) begin
           profile[(int'(word_address) - int'(ADDR_PROFILE)) >> 2] = data;
         end else begin
-          level = (int'(word_address) - int'(ADDR_ENTRY)) >> 6;
-          entry = ((int'(word_address) - int'(ADDR_ENTRY)) >> 3) & 7;
-          word = ((int'(word_address) - int'(ADDR_ENTRY)) >> 2) & 1;
+          locate_entry(word_address, level, entry, word);
           entry_word[level][entry][word] = (word == 1) ? (data & 32'h8000_0FFF) : data;
           entry_known[level][entry][word] = 32'hFFFF_FFFF;
         end
       end
+    endfunction
+
+    // Give the level, entry and word of a level-entry address
+    function void locate_entry(bit [15:0] word_address, output int level, output int entry, output int word);
+      int offset;
+      offset = int'(word_address) - int'(ADDR_ENTRY);
+      level = offset >> 6;
+      entry = (offset >> 3) & 7;
+      word = (offset >> 2) & 1;
     endfunction
 
     // Read a core register other than the counters
@@ -511,9 +518,7 @@ package tte_model_pkg;
       end else if (is_profile(word_address)) begin
         return profile[(int'(word_address) - int'(ADDR_PROFILE)) >> 2];
       end else if (is_entry(word_address)) begin
-        level = (int'(word_address) - int'(ADDR_ENTRY)) >> 6;
-        entry = ((int'(word_address) - int'(ADDR_ENTRY)) >> 3) & 7;
-        word = ((int'(word_address) - int'(ADDR_ENTRY)) >> 2) & 1;
+        locate_entry(word_address, level, entry, word);
         return entry_word[level][entry][word];
       end
       return 32'h0;
@@ -529,9 +534,7 @@ package tte_model_pkg;
       if (!is_entry(word_address)) begin
         return 32'hFFFF_FFFF;
       end
-      level = (int'(word_address) - int'(ADDR_ENTRY)) >> 6;
-      entry = ((int'(word_address) - int'(ADDR_ENTRY)) >> 3) & 7;
-      word = ((int'(word_address) - int'(ADDR_ENTRY)) >> 2) & 1;
+      locate_entry(word_address, level, entry, word);
       return entry_known[level][entry][word];
     endfunction
 
