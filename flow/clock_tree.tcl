@@ -200,14 +200,7 @@ repair_timing -setup -setup_margin 20
 
 # Repair hold at both corners where it fails. A margin just under zero leaves alone the ends that meet
 # hold narrowly, which a margin of zero would pad, since the final stage pads them once on extracted wires.
-# Hold repair may take the kit's LVT delay cells, which the platform's weak-cell pattern bars elsewhere,
-# because each gives more delay than a buffer and the kit update's ban leaves them alone.
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin -0.01
-set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
-set_dont_use $delay_cells
+set hold_buffers [repair_hold -0.01]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -125,6 +125,20 @@ proc report_cell_figures {} {
     puts [format "Cells: %d placed, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 }
 
+# Repair hold at both corners with the given margin and return the number of cells it added.
+# Hold repair may take the kit's LVT delay cells, which the platform's weak-cell pattern bars elsewhere,
+# because each gives more delay than a buffer and the kit update's ban leaves them alone.
+proc repair_hold {margin} {
+    set block [ord::get_db_block]
+    set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    unset_dont_use $delay_cells
+    set before [llength [$block getInsts]]
+    repair_timing -hold -hold_margin $margin
+    set added [expr {[llength [$block getInsts]] - $before}]
+    set_dont_use $delay_cells
+    return $added
+}
+
 # Route a stage in detail, write its layout and report it on the extracted wires
 proc route_and_report {stage} {
     global build platform fill_cells corners

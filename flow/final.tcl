@@ -66,12 +66,7 @@ foreach inst [$block getInsts] {
 # nets again. Hold repair at a margin of zero also pads the ends that meet hold narrowly, which keeps about
 # 5 ps at the fast corner for the sign-off extraction.
 repair_timing -setup -setup_margin 0
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 0
-set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
-set_dont_use $delay_cells
+set hold_buffers [repair_hold 0]
 detailed_placement
 filler_placement $fill_cells
 global_connect

@@ -7,8 +7,6 @@ set ::clock_tree_built 1
 source flow/read_constraints.tcl
 source flow/figures.tcl
 
-set block [ord::get_db_block]
-
 # Route signals on M2 to M7 and the upper clock nets on M4 to M7, and keep a quarter of each layer for
 # the detailed router's own detours
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -24,12 +22,7 @@ report_corner_timing $corners
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 15
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin -0.01
-set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
-set_dont_use $delay_cells
+set hold_buffers [repair_hold -0.01]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
