@@ -256,7 +256,16 @@ Writes never fall in consecutive cycles, so at full rate every other cycle
 is free for a read. Reads may follow each other, so the reader catches up
 after a pause in the input. Each read moves one word into a five-entry flop
 prefetch that feeds the realigner, and a second read in a row is made only
-while the prefetch holds at most two beats.
+while the prefetch holds at most three beats.
+
+The bar of three beats comes from the realigner. Its first slot of a packet
+stripped in beat 1 reads beats 1 and 2 while it pops beat 0, so it waits
+until the prefetch holds three beats. After back-pressure the buffer keeps a
+backlog, and at full input rate its reads only match the realigner's pops.
+Every cycle that the input leaves free must then go to a read, or a packet
+of three or more beats stripped in beat 1 loses one slot, and the input
+never gets ahead of the backlog (889 accepted beats per 1000 cycles with
+200-byte packets at a bar of two beats).
 
 Realigner
 ---------

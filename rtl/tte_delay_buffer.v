@@ -60,14 +60,16 @@ module tte_delay_buffer (
   // input. While a read is pending, read_address is one word ahead of
   // read_count. When the prefetch drops the pending word, the read behind it
   // is dropped too and read_address falls back to read_count. A second read
-  // in a row waits until the prefetch holds at most two beats, to save power.
+  // in a row waits until the prefetch holds at most three beats, to save
+  // power. The realigner needs three beats at the start of a packet stripped
+  // in beat 1, so a lower bar costs one slot for each such packet.
   reg  [4:0] entry_valid;
   reg  [6:0] write_count;
   reg  [6:0] read_count;
   reg  [6:0] read_address;
   reg        read_pending;
   wire [6:0] stored_words = write_count - read_count;
-  wire       read_enable = ~write_enable & (write_count != read_address) & ~(read_pending & entry_valid[2]);
+  wire       read_enable = ~write_enable & (write_count != read_address) & ~(read_pending & entry_valid[3]);
   wire       memory_enable = write_enable | read_enable;
   wire [5:0] address = write_enable ? write_count[5:0] : read_address[5:0];
 
