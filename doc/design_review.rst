@@ -211,7 +211,21 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
      - Fixed in f04d327. A lone beat waits for its partner and is written
        alone only when the memory holds no other word, a write takes the
        cycle over a read, and reads may follow each other.
-     - ``test=throughput``: accepted beats per cycle over 1,200 cycles after
-       the sink opens, in six stall patterns, at least 0.95 over the window
-       and 0.98 over its last 1,000 cycles (0.971 to 0.998 now; 0.544 and
-       0.845 on the old buffer).
+     - ``test=throughput``: every beat offered in the last 1,000 cycles of
+       the window after the sink opens is accepted, in six stall patterns
+       (0.544 and 0.845 beats per cycle on the old buffer).
+   * - R21
+     - After back-pressure, hits of three or more beats stripped in beat 1
+       (VXLAN over IPv6, GENEVE with options) lost one slot per packet: the
+       buffer refused a second read in a row while the prefetch held three
+       beats, and the realigner's first slot of such a packet needs three.
+       200-byte packets ran at 0.889 beats per cycle until the input paused.
+     - serious
+     - Fixed in ee2bd58. A second read in a row is made while the prefetch
+       holds at most three beats. The structure of the buffer and the
+       realigner is unchanged.
+     - ``test=throughput``: each stall pattern with hits stripped in beat 0,
+       in beat 1 and at the farthest strip, and a hit and miss mix, at 75 to
+       200 bytes, back to back (1,000 beats per 1,000 cycles at the end of
+       the window) and at the 75-byte line-rate spacing (the backlog
+       drains). 22 of 133 runs failed on f04d327, none on ee2bd58.

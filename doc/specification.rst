@@ -710,8 +710,10 @@ own buffers.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f04d327, after the delay buffer change that
-pairs lone beats. From then on an RTL change needs a reason from a report, a
-review or a failing test, given in its commit message and in the record of
-the run that shows it. CI runs the coverage check with the bench from the
-freeze on.
+The RTL is frozen at commit ee2bd58. The freeze was first declared at
+f04d327, after the delay buffer change that pairs lone beats, and moved to
+ee2bd58 when the throughput test with terminated traffic failed on it
+(design review, R21). From then on an RTL change needs a reason from a
+report, a review or a failing test, given in its commit message and in the
+record of the run that shows it. CI runs the coverage check with the bench
+from the first freeze on.
