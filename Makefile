@@ -14,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan_swap global_place scan_chains detail_place clock_tree global_route detail_route final gds picture final_picture equivalence clean FORCE
+.PHONY: all synth floorplan scan_swap global_place scan_chains detail_place clock_tree global_route detail_route final gds picture final_picture cell_census equivalence clean FORCE
 
 all: detail_place picture
 
@@ -56,6 +56,14 @@ final_picture: $(BUILD)/10_final.png
 
 $(BUILD)/10_final.png: $(BUILD)/stamps/final_picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/10_final.def openroad -no_splash -exit flow/picture.tcl
+
+# Count the cells of the placed and the final layout by kind
+cell_census: $(BUILD)/10_final.odb
+	@for stage in 6_detail_place 10_final; do \
+		echo "Cells of $$stage"; \
+		QT_QPA_PLATFORM=offscreen CENSUS_DEF=$(BUILD)/$$stage.def openroad -no_splash -exit flow/cell_census.tcl \
+			| sed -n '/^registers/,$$p'; \
+	done
 
 # Merge the final layout with the cells' own layouts
 $(BUILD)/stamps/gds: $(BUILD)/10_final.odb FORCE
