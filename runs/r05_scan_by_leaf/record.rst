@@ -67,7 +67,7 @@ Router violations                   0
 DRC                                 0 violations on 100 of 500 windows
 LVS                                 0 shorts, 0 opens
 IR drop, VDD / VSS                  2.65% (18.6 mV) / 2.72% (19.0 mV), limit 3%
-Power at TT, workload               80.7 mW, 66.7 mW of it the macros' estimate
+Power at TT, workload               80.7 mW, 66.7 mW of it the macros'
 core_clk skew, insertion at SS      28.9 ps, 239.1 to 268.0 ps
 Macros ahead of their registers     30.9 to 44.8 ps at SS
 Wire length                         895,759 um
@@ -88,8 +88,25 @@ Notes
   tree stage. Functional hold fixes that used to share a buffer with a scan
   hop now take their own, so the total fell by about half rather than more.
 - The worst IR drop lies at the delay buffer's flag macro, with 0.28% left
-  to the limit. The macros' power is the estimate of ``power.macro_mw``,
-  since their views carry none.
+  to the limit.
+- The macros' 66.7 mW is the power report's ``macro_power_mw`` figure. It
+  is the sum of two parts, both estimates. The macros' Liberty views give
+  each instance about 3.0 mW at TT (2.86 mW internal, 0.13 mW leakage),
+  27.2 mW for the nine, and the sign-off command adds the specification's
+  ``power.macro_mw`` to each instance, 39.5 mW for the nine. An earlier
+  version of this record took the whole 66.7 mW for ``power.macro_mw``.
+  The figures were read again on the rebuilt r05 layout with
+  ``signoff run signoff/psaltery_tte.toml --only power`` (commit eac11a4,
+  same layout as r05):
+
+  .. code-block:: text
+
+     PASS  power    total: 80.72 mW on the run test=workload, mode func, corner TT
+     figures: macro_power_mw 66.713, internal_power_mw 33.810,
+              switching_power_mw 6.125, leakage_power_mw 1.289
+     u_delay_buffer/u_data0/u_macro   fakeram7_64x256  total_w 0.003066
+     u_delay_buffer/u_flags/u_macro   fakeram7_64x21   total_w 0.002991
+     u_lookup/u_bank0_key/u_macro     fakeram_256x128  total_w 0.002989
 - The DRC deck ran on a sample of 100 windows of 500, as the sign-off
   command runs it on a block of this size.
 
