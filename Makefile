@@ -101,6 +101,24 @@ signoff: $(BUILD)/$(DESIGN).gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory final_checks
 
+# Kit update: a copy of the installed kit with the banned cells dont_use and the wire capacitance raised,
+# and the census of the frozen layout on it with no repair
+KIT_UPDATE := $(BUILD)/kit_update
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+.PHONY: kit_update kit_census
+
+kit_update: $(KIT_UPDATE)/changes.txt
+
+$(BUILD)/stamps/kit_update: FORCE
+	$(call stamp,eco/kit_update.py eco/banned_cells.txt,$(FLOW_HOME)/platforms/asap7)
+
+$(KIT_UPDATE)/changes.txt: $(BUILD)/stamps/kit_update
+	python3 eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 $(KIT_UPDATE)
+
+kit_census: $(KIT_UPDATE)/changes.txt $(BUILD)/$(DESIGN).gds
+	signoff run $(ECO_CONFIG) --only timing -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/kit_census \
+		-D layout=$(BUILD)/10_final.def -D gds=$(BUILD)/$(DESIGN).gds
+
 # The final netlist, DEF and parasitics are written with the final stage's database
 $(BUILD)/10_final.v $(BUILD)/10_final.def $(BUILD)/10_final.spef: $(BUILD)/10_final.odb ;
 
