@@ -707,6 +707,100 @@ back the added wire capacitance without moving cells, and that costs about
 20 ps margin covers this loss and leaves a few picoseconds for the repair's
 own buffers.
 
+Kit update
+----------
+
+The kit update arrives after freeze and is applied to the frozen database by
+an ECO. It bans the smallest inverters, NAND2 and NOR2 gates and the x2
+buffers in every threshold voltage, bans the SLVT XOR, XNOR and full adder
+cells after a yield finding, and raises wire capacitance on the signal layers.
+The update is applied by a script to a copy of the installed kit at build
+time, so no file of the kit enters the repository.
+
+Banned cells
+~~~~~~~~~~~~
+
+The table gives the kit's cell names for each family of the update. A drive
+below x2 covers x1, x1p5 and the fractional drives (xp33, xp5, xp67). Each
+name carries the threshold's suffix: ``_R`` for RVT, ``_L`` for LVT and
+``_SL`` for SLVT.
+
+================================ ================================================ ============ =======
+Family in the update             Kit cells                                        Thresholds   Masters
+================================ ================================================ ============ =======
+Inverters below x2               ``INVx1``, ``INVxp33``, ``INVxp67``              R, L, SL     9
+NAND2 below x2                   ``NAND2x1``, ``NAND2x1p5``, ``NAND2xp33``,       R, L, SL     15
+                                 ``NAND2xp5``, ``NAND2xp67``
+NOR2 below x2                    ``NOR2x1``, ``NOR2x1p5``, ``NOR2xp33``,          R, L, SL     12
+                                 ``NOR2xp67``
+x2 buffers                       ``BUFx2``                                        R, L, SL     3
+SLVT XOR, XNOR and full adders   ``XOR2x1``, ``XOR2x2``, ``XOR2xp5``,             SL           7
+                                 ``XNOR2x1``, ``XNOR2x2``, ``XNOR2xp5``, ``FAx1``
+Total                                                                                          46
+================================ ================================================ ============ =======
+
+The kit also has an SRAM threshold (suffix ``_SRAM``), which this block does
+not use. Its copies of the first four families are banned too, which makes 59
+banned masters in all. The update names no other cell, so ``BUFx24``, the
+clock inverters (``CKINVDCx5p33`` and up), the hold buffers (``HB1xp67`` to
+``HB4xp67``), the half adder ``HAxp5`` and the majority cells stay allowed,
+and so do XOR, XNOR and full adders in RVT and LVT. The kit has no
+``NOR2xp5``.
+
+The same patterns serve the ECO's kit copy and the project's banned cell
+check, which counts the banned instances of a layout.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+========= ============================ ==========
+Layers    Use                          Capacitance
+========= ============================ ==========
+M1 to M3  signals                      +10%
+M4 to M7  signals                      +6%
+M8, M9    power only                   unchanged
+========= ============================ ==========
+
+Resistance is unchanged on every layer and via.
+
+Updated kit copy
+~~~~~~~~~~~~~~~~
+
+The script ``eco/kit_update.py`` builds the copy in a folder of its own under
+the build folder, and replaces the whole folder on each run, so the result
+depends only on the installed kit and the banned cell list
+(``eco/banned_cells.txt``). It makes these changes:
+
+- Every banned cell gets ``dont_use : true`` in each Liberty file that holds
+  it, for every threshold and for the SS, TT and FF corners. These are the
+  kit's INVBUF and SIMPLE groups, 25 files in all, counting the kit's second
+  RVT FF file of the SIMPLE group.
+- In the RC settings, the capacitance of each ``set_layer_rc`` line for M1 to
+  M7 is scaled by the layer's factor. The average signal and clock wire
+  values are raised by 10%. They stand for a mix of layers, and the larger
+  factor keeps the estimates made before routing on the slow side.
+- In the extraction rules, the coupling and fringe capacitance of every table
+  for M1 to M7 is scaled by the layer's factor. The resistance tables are
+  left as they are.
+
+Every other file of the kit is linked from the copy, so that the copy can
+stand as the platform folder for the ECO's layout scripts and for sign-off.
+The script prints the cells that it marks in each file and the rows that it
+scales on each layer. It fails if a family is missing from any threshold and
+corner that it applies to, or if a layer from M1 to M7 is missing from the RC
+settings or the extraction rules.
+
+The ECO's sign-off configuration names the updated Liberty and extraction
+rules for each corner, and holds the ECO database to the frozen one: its
+logic, pins, pin order and outline.
+
+Run r06 timed the frozen layout on the updated kit with no repair. The
+layout holds 9,647 banned instances, 15.4% of its cells, nearly all of them
+LVT ``INVx1`` and ``BUFx2``. The added wire capacitance alone cost the
+walker's endpoints within 160 ps of failing 4 to 15 ps of setup slack at SS,
+and the worst setup slack fell from +114.9 to +110.6 ps. The worst hold
+slack at FF moved from +3.5 to +3.8 ps.
+
 RTL freeze
 ----------
 
