@@ -68,6 +68,35 @@ $(BUILD)/eqcheck/passed: $(BUILD)/stamps/eqcheck
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml
 	touch $@
 
+# Equivalence of a mutant of the RTL to the RTL itself, for a mutant that no test at the ports can catch. The
+# mutant comes from a patch in tests/cases/ and is synthesized from a patched copy. Registers are free and the
+# designs are compared from both resets, with the registers that no reset sets starting alike in both.
+MUTANT_PATCH ?=
+MUTANT_BUDGET_S ?= 3600
+MUTANT_DIR = $(realpath $(BUILD))/mutant_equivalence/$(basename $(notdir $(MUTANT_PATCH)))
+.PHONY: mutant_equivalence
+
+mutant_equivalence:
+	@test -n "$(MUTANT_PATCH)" || { echo "Error: give MUTANT_PATCH=tests/cases/NAME.patch"; exit 1; }
+	@test -n "$(realpath $(BUILD))" || { echo "Error: $(BUILD) does not resolve to a folder"; exit 1; }
+	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/in
+	cp -r rtl $(MUTANT_DIR)/rtl
+	patch -p1 -d $(MUTANT_DIR) < $(MUTANT_PATCH)
+	@echo "Synthesizing the mutant of $(notdir $(MUTANT_PATCH))"
+	DESIGN_TOP=$(DESIGN) DESIGN_SOURCES="$(addprefix $(MUTANT_DIR)/,$(RTL))" DESIGN_SDC=constraints/func.sdc \
+	HEADER_BYTES=$(HEADER_BYTES) SYNTH_DIR=$(MUTANT_DIR)/synth THREADS=$(THREADS) gatesyn tools/synth.tcl \
+		> $(MUTANT_DIR)/synth.log 2>&1 || { tail -20 $(MUTANT_DIR)/synth.log; exit 1; }
+	@echo "Writing the reference of the RTL without the scan outputs"
+	gatesyn ref --top $(DESIGN) $(if $(HEADER_BYTES),-G HEADER_BYTES=$(HEADER_BYTES)) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+		--remove-port scan_out --findings $(MUTANT_DIR)/in/reference.findings -o $(MUTANT_DIR)/in/reference.v $(RTL)
+	cp -r $(MUTANT_DIR)/synth/stages $(MUTANT_DIR)/in/stages
+	perl -0pe 's/,\s*scan_out\);/);/; s/\boutput \[15:0\] scan_out;/wire [15:0] scan_out;/' \
+		$(MUTANT_DIR)/synth/$(DESIGN).v > $(MUTANT_DIR)/in/netlist.v
+	sed -e "s|@LIBRARIES@|$(subst $(space),$(comma) ,$(foreach library,$(EQCHECK_LIBS),'$(library)'))|" \
+		-e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(MUTANT_BUDGET_S)|" tools/mutant_eqcheck.yaml > $(MUTANT_DIR)/job.yaml
+	@echo "Proving the mutant equal to the RTL, within $(MUTANT_BUDGET_S) s"
+	cd $(MUTANT_DIR) && eqcheck --config job.yaml
+
 # Simulation checks by poppy: the RTL's four-state start-up and a scan shift through the placed netlist
 SIM_BUILD ?= $(BUILD)/simchecks
 POPPY_SIM := poppy sim --timescale 1ns/1ps --threads $(THREADS)
@@ -83,6 +112,30 @@ four_state:
 
 four_state_bad_input:
 	SIM_BUILD=$(SIM_BUILD) tests/four_state_bad_input.sh
+
+# Clock gating of the walker levels' result registers: bench runs with a check bound into every level
+RESULT_GATE_TESTS ?= workload registers core-reset
+RESULT_GATE_DIR = $(SIM_BUILD)/result_gate
+.PHONY: result_gate_check result_gate_bad_input
+
+result_gate_check:
+	@mkdir -p $(RESULT_GATE_DIR)
+	@for test in $(RESULT_GATE_TESTS); do \
+		echo "result gate check: running test $$test"; \
+		$(POPPY_SIM) --top tte_tb $(wildcard tb/models/*.v) $(RTL) model/tte_model.sv tb/tte_tb.sv \
+			tests/result_gate_check.sv +test=$$test > $(RESULT_GATE_DIR)/$$test.log 2>&1; \
+		status=$$?; \
+		grep '^result gate check' $(RESULT_GATE_DIR)/$$test.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(RESULT_GATE_DIR)/$$test.log; then \
+			grep -m 4 'ERROR' $(RESULT_GATE_DIR)/$$test.log; \
+			echo "result gate check: FAIL in test $$test (see $(RESULT_GATE_DIR)/$$test.log)"; \
+			exit 1; \
+		fi; \
+	done
+	@echo "result gate check: PASS"
+
+result_gate_bad_input:
+	SIM_BUILD=$(SIM_BUILD) tests/result_gate_bad_input.sh
 
 # The placed netlist is written with the stage's database
 $(BUILD)/6_detail_place.v: $(BUILD)/6_detail_place.odb ;
