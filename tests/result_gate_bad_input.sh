@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Result gate check on broken RTL
+
+set -u
+
+repo=$(cd "$(dirname "$0")/.." && pwd)
+work=${SIM_BUILD:-$repo/build/simchecks}/result_gate_bad_input
+patch_file=$repo/tests/cases/result_gate_always_on.patch
+
+# Copy the RTL and hold level 2's result gate open
+rm -rf "$work"
+mkdir -p "$work"
+cp -r "$repo/rtl" "$work/rtl"
+echo "applying $(basename "$patch_file") to a copy of the RTL in $work"
+if ! patch -p1 -d "$work" < "$patch_file"; then
+    echo "FAIL: the patch does not apply to the RTL"
+    exit 1
+fi
+
+# Run the check on the copy, which must fail on level 2 alone
+echo "running the result gate check on the broken copy"
+make -C "$repo" --no-print-directory result_gate_check RTL="$(echo "$work"/rtl/*.v)" SIM_BUILD="$work/build" \
+    RESULT_GATE_TESTS=workload > "$work/check.log" 2>&1
+status=$?
+grep -m 4 'ERROR' "$work/check.log"
+grep '^result gate check' "$work/check.log"
+if [ "$status" -eq 0 ]; then
+    echo "FAIL: the result gate check passed RTL in which level 2 clocks its results every cycle"
+    exit 1
+fi
+if ! grep -q 'u_level2.u_result_gate_check: result registers clocked in a cycle with no result' "$work/check.log" \
+    || grep -q 'u_level[013-5].u_result_gate_check: result' "$work/check.log"; then
+    echo "FAIL: the result gate check failed, but not on level 2 alone (see $work/check.log)"
+    exit 1
+fi
+echo "PASS: the result gate check fails when a level clocks its result registers every cycle"
