@@ -22,7 +22,9 @@ Port           Direction Description
 Each reset is sampled by a two-stage synchronizer in its own domain, so a
 reset acts two clock edges after the pin falls and ends two edges after it
 rises. Hold each reset low for at least four cycles of its clock, with the
-clock running.
+clock running. The register reset also reaches the core half of the register
+crossing through its own synchronizer on ``core_clk``, so it acts there two
+``core_clk`` edges after ``reg_rst_n`` falls.
 
 MAC stream (west)
 -----------------
@@ -108,6 +110,13 @@ four ``reg_clk`` cycles, and longer while the core waits (see below). The
 handshake back from the core then takes three more cycles, so core accesses
 can follow each other every seven cycles, and a register-block access can be
 served in between.
+
+A core read returns the value that the register held when the core carried
+out the access. With the core out of reset and no table access waiting, that
+is no later than the fourth ``core_clk`` rising edge after the ``reg_clk``
+edge at which ``reg_req`` is first sampled high. The read data is then held
+until ``reg_ack``, so an event counted after that edge shows only in the next
+read of the counter.
 
 If you drop ``reg_req`` before ``reg_ack``, which the protocol does not
 allow, a core access may still run, but it is never acknowledged.
@@ -275,8 +284,10 @@ acknowledge                                          again. Its effect on core s
                                                      then acknowledged, so the register port never waits for a result
                                                      that the reset lost.
 A register reset while a core access waits           The register block forgets the access and never acknowledges it.
-                                                     The core drops it if it has not yet run. A table write that was
-                                                     waiting for a free cycle therefore does not happen. The next access
+                                                     The core drops it unless it has run by the second ``core_clk`` edge
+                                                     after ``reg_rst_n`` falls. A table write that was waiting for a
+                                                     free cycle, or a write held through a core reset and the table
+                                                     clear, that has not run by then does not happen. The next access
                                                      after the reset is answered with its own data.
 A register-block register during a core access       ``ID``, ``STATUS`` and ``SCRATCH`` answer at once, whatever the core
                                                      is doing.

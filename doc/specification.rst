@@ -316,7 +316,9 @@ The register block answers ``ID``, ``STATUS`` and ``SCRATCH`` itself and
 carries every other access to the core half by a four-phase handshake: a
 request level synchronized into ``core_clk`` by two stages, with address,
 write flag and data held stable, and an acknowledge level synchronized back
-into ``reg_clk``, with read data held. Only the core half acknowledges a core
+into ``reg_clk``, with read data captured once, in the cycle in which the
+core half completes the access, and held until the synchronized request
+falls. Only the core half acknowledges a core
 access, and it holds the access while the core is in reset or clearing the
 table. It drops an access that it has not yet run when its synchronized
 request falls, and acknowledges only while the request is high. The register
@@ -332,7 +334,10 @@ Scan and clock gating
 ---------------------
 
 Every valid-qualified stage has a clock gate (``tte_clock_gate``, an ICG cell)
-on its data registers, with ``scan_en`` on the test enable. The flow replaces
+on its data registers, with ``scan_en`` on the test enable. In functional
+mode a stage's data registers are clocked only in a cycle in which the stage
+takes a valid entry. For a walker level this is the cycle in which a header
+window moves from its extract stage to its result stage. The flow replaces
 every flip-flop with a scan flip-flop after the floorplan and stitches 16
 chains by location after global placement: chains 0 to 14 on ``core_clk``
 and chain 15 on ``reg_clk``, so no chain needs a lockup latch, and no chain
