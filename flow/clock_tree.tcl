@@ -16,23 +16,133 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Move each clock gate to the middle of the registers that it drives, so that only the last stages of
-# the tree lie between the gate and its registers
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+# Give an instance's centre
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Give the centre of a cluster of register pins, each listed with its gate and location
+proc cluster_centre {members} {
     set sum_x 0
     set sum_y 0
-    set loads 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        set box [[$iterm getInst] getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr loads
+    foreach member $members {
+        incr sum_x [lindex $member 2]
+        incr sum_y [lindex $member 3]
     }
-    set box [$inst getBBox]
-    $inst setLocation [expr {$sum_x / $loads - [$box getDX] / 2}] [expr {$sum_y / $loads - [$box getDY] / 2}]
+    list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
 }
+
+# Divide a box into quarters until no gate has more registers in one part than a cluster may take
+proc divide {x0 x1 y0 y1 members} {
+    global cluster_limit least_cell
+    set counts [dict create]
+    foreach member $members {
+        dict incr counts [lindex $member 0]
+    }
+    if {[tcl::mathfunc::max {*}[dict values $counts]] <= $cluster_limit || $x1 - $x0 < $least_cell} {
+        return [list $members]
+    }
+    set middle_x [expr {($x0 + $x1) / 2}]
+    set middle_y [expr {($y0 + $y1) / 2}]
+    set quarters [dict create]
+    foreach member $members {
+        dict lappend quarters "[expr {[lindex $member 2] >= $middle_x}] [expr {[lindex $member 3] >= $middle_y}]" $member
+    }
+    set parts {}
+    dict for {quarter quarter_members} $quarters {
+        lassign $quarter right upper
+        lappend parts {*}[divide {*}[expr {$right ? [list $middle_x $x1] : [list $x0 $middle_x]}] \
+            {*}[expr {$upper ? [list $middle_y $y1] : [list $y0 $middle_y]}] $quarter_members]
+    }
+    return $parts
+}
+
+# Split each clock gate into one copy for each cluster of its registers, at the middle of the cluster.
+# One division of the core serves all gates, so that copies whose registers lie side by side stand side
+# by side too. The tree builder drives up to about 24 registers from a gate without buffers, so copies of
+# that size have alike delays, neighbouring copies mostly share a leaf, and only the gate lies below the
+# common path of two neighbouring registers.
+set cluster_limit 24
+set least_cluster 6
+set least_cell [expr {round(2.0 * $dbu)}]
+set gates {}
+set members {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lappend gates $inst
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend members [list $inst $iterm {*}[centre [$iterm getInst]]]
+        }
+    }
+}
+set core [$block getCoreArea]
+set clusters [dict create]
+foreach part [divide [$core xMin] [$core xMax] [$core yMin] [$core yMax] $members] {
+    set part_clusters [dict create]
+    foreach member $part {
+        dict lappend part_clusters [lindex $member 0] $member
+    }
+    dict for {gate gate_members} $part_clusters {
+        dict lappend clusters $gate $gate_members
+    }
+}
+
+set gate_copies 0
+foreach gate [dict keys $clusters] {
+    set gated_net [[$gate findITerm GCLK] getNet]
+
+    # Move the registers of small clusters to the nearest large one
+    set large {}
+    set small {}
+    foreach cluster [dict get $clusters $gate] {
+        if {[llength $cluster] >= $least_cluster} {
+            lappend large $cluster
+        } else {
+            lappend small {*}$cluster
+        }
+    }
+    if {![llength $large]} {
+        set large [list $small]
+        set small {}
+    }
+    set centres [lmap cluster $large {cluster_centre $cluster}]
+    foreach member $small {
+        lassign $member - - x y
+        set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}}]
+        set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+        lset large $nearest [concat [lindex $large $nearest] [list $member]]
+    }
+
+    # Keep the gate for the first cluster and give each other cluster a copy with the same inputs
+    set index 0
+    foreach cluster $large {
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_cluster$index"]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block "[$gated_net getName]_cluster$index"]
+            [$copy findITerm GCLK] connect $copy_net
+            foreach member $cluster {
+                set iterm [lindex $member 1]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr gate_copies
+        }
+        lassign [cluster_centre $cluster] x y
+        set box [$copy getBBox]
+        $copy setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "Clock gates: [llength $gates] split into [expr {[llength $gates] + $gate_copies}] clusters of at most about $cluster_limit registers"
+global_connect
 detailed_placement
 
 # Take the macro clock pins off the clock until the tree is built, since the tree builder would
@@ -197,6 +307,9 @@ report_worst_slack -min -digits 1
 
 # Repair setup with a margin for the routes to come
 repair_timing -setup -setup_margin 20
+
+# Sort the failing hold ends by the clock gates of their registers
+source flow/hold_classes.tcl
 
 # Repair hold at both corners where it fails. A margin just under zero leaves alone the ends that meet
 # hold narrowly, which a margin of zero would pad, since the final stage pads them once on extracted wires.
