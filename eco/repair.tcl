@@ -1,0 +1,108 @@
+# Repair on the updated kit
+
+set corners {SS FF}
+source flow/settings.tcl
+source eco/common.tcl
+read_db $eco_build/1_swap.odb
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
+source flow/figures.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Time on the swapped layout's extraction with the updated rules
+read_spef $eco_build/1_swap.spef
+report_corner_timing $corners
+
+# Open an incremental route and take out the fill, so that new and resized cells find room
+global_route -start_incremental
+remove_fillers
+set snapshot [layout_snapshot]
+
+# Give the buffer that drives a net with no other load than the given pin, or NULL
+proc own_buffer {iterm} {
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        } elseif {$other ne $iterm} {
+            return NULL
+        }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        return NULL
+    }
+    return $driver
+}
+
+# Resize the two clock buffers of each macro clocked outside 33 to 47 ps ahead of the registers beside
+# it, to the pair that comes nearest 40 ps. The window keeps 3 ps inside the clock plan's 30 to 50 ps
+# for the wires that the last stage routes again. The swap takes BUFx2, the slowest pin buffer that
+# the frozen layout used, to BUFx3, which clocks such a macro about 20 ps earlier.
+set tap_sizes {BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set pin_sizes {BUFx3 BUFx4 BUFx8}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set arrivals {}
+    foreach pin [macro_neighbours $inst 15.0] {
+        lappend arrivals [clock_arrival $pin core_clk SS]
+    }
+    set mean [lindex [spread $arrivals] 1]
+    set clock_pin [sta::db_to_sta_pin [$inst findITerm clk]]
+    set early [expr {$mean - [clock_arrival $clock_pin core_clk SS]}]
+    if {$early >= 33.0 && $early <= 47.0} continue
+    set pin_buffer [own_buffer [$inst findITerm clk]]
+    set tap_buffer NULL
+    if {$pin_buffer ne "NULL"} {
+        set tap_buffer [own_buffer [$pin_buffer findITerm A]]
+    }
+    if {$tap_buffer eq "NULL"} {
+        puts [format "Error: macro %s is clocked %.1f ps ahead and has no clock buffers of its own" [$inst getName] $early]
+        exit 1
+    }
+    $tap_buffer setDoNotTouch 0
+    $pin_buffer setDoNotTouch 0
+    set kept [list [[$tap_buffer getMaster] getName] [[$pin_buffer getMaster] getName] $early]
+    foreach tap_size $tap_sizes {
+        foreach pin_size $pin_sizes {
+            $tap_buffer swapMaster [$db findMaster ${tap_size}_ASAP7_75t_L]
+            $pin_buffer swapMaster [$db findMaster ${pin_size}_ASAP7_75t_L]
+            set trial [expr {$mean - [clock_arrival $clock_pin core_clk SS]}]
+            if {abs($trial - 40.0) < abs([lindex $kept 2] - 40.0)} {
+                set kept [list ${tap_size}_ASAP7_75t_L ${pin_size}_ASAP7_75t_L $trial]
+            }
+        }
+    }
+    lassign $kept tap_size pin_size trial
+    $tap_buffer swapMaster [$db findMaster $tap_size]
+    $pin_buffer swapMaster [$db findMaster $pin_size]
+    $tap_buffer setDoNotTouch 1
+    $pin_buffer setDoNotTouch 1
+    puts [format "Macro %s: %.1f ps ahead, %.1f ps through %s and %s" [$inst getName] $early $trial $tap_size $pin_size]
+}
+
+# Repair slew, capacitance and fanout, then setup at the slow corner and hold at both. The setup
+# margin covers the nets that the last stage routes again, and hold repair at a margin of zero pads
+# the ends that meet hold narrowly, as the frozen final stage does.
+repair_design
+repair_timing -setup -setup_margin 10
+set hold_buffers [repair_hold 0]
+puts "Hold buffers: $hold_buffers"
+
+# Legalize the new and changed cells alone, and route their nets again globally
+legalize_changed $snapshot
+global_connect
+destroy_wires [touched_nets $snapshot]
+global_route -end_incremental -congestion_report_file $eco_build/reports/2_repair.congestion.rpt
+
+# Report on the extraction, with estimates on the nets that the repair changed
+set banned_left [report_stage 2_repair]
+if {$banned_left} {
+    puts "Error: the repair brought back $banned_left banned instances"
+    exit 1
+}
+
+write_db $eco_build/2_repair.odb
+write_def $eco_build/2_repair.def
