@@ -27,6 +27,7 @@ define stamp
 endef
 
 include tools/flow.mk
+include tools/eco.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -101,19 +102,9 @@ signoff: $(BUILD)/$(DESIGN).gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory final_checks
 
-# Kit update: a copy of the installed kit with the banned cells dont_use and the wire capacitance raised,
-# and the census of the frozen layout on it with no repair
-KIT_UPDATE := $(BUILD)/kit_update
+# Census of the frozen layout on the kit update's copy of the kit, with no repair
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-.PHONY: kit_update kit_census
-
-kit_update: $(KIT_UPDATE)/changes.txt
-
-$(BUILD)/stamps/kit_update: FORCE
-	$(call stamp,eco/kit_update.py eco/banned_cells.txt,$(FLOW_HOME)/platforms/asap7)
-
-$(KIT_UPDATE)/changes.txt: $(BUILD)/stamps/kit_update
-	python3 eco/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 $(KIT_UPDATE)
+.PHONY: kit_census
 
 kit_census: $(KIT_UPDATE)/changes.txt $(BUILD)/$(DESIGN).gds
 	signoff run $(ECO_CONFIG) --only timing -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/kit_census \

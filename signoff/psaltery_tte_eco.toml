@@ -7,7 +7,7 @@ patience = 3
 # points layout and gds at the frozen files with -D.
 [vars]
 kit = "build/kit_update"
-layout = "build/eco/10_eco.def"
+layout = "build/eco/3_route.def"
 gds = "build/eco/psaltery_tte_eco.gds"
 frozen_layout = "build/10_final.def"
 
