@@ -10,7 +10,7 @@ Ethernet frame and realigns the 512-bit stream. Misses pass unchanged.
 
 The block is flat, in ASAP7, with one functional clock (``core_clk``,
 1.0625 GHz) and a register clock (``reg_clk``, 100 MHz). It holds nine SRAM
-macros and about 50,000 placed cells. Ports and registers are given in the
+macros and about 58,500 placed cells (see Cell count). Ports and registers are given in the
 interface description; this page describes how the block works, and derives
 its floorplan, clocking and power grid.
 
@@ -419,6 +419,38 @@ longer fits the netlist, and you recompute it. The same check holds the core
 to an aspect ratio within 1% of 1.25, since rounding to rows and sites moves
 it by less than 0.1%.
 
+Cell count
+~~~~~~~~~~
+
+The requirements estimate about 50,000 placed cells. At ``HEADER_BYTES`` =
+80, the smallest accepted window, the block synthesizes to 52,849 cells,
+21,286 of them registers. The registers become scan flops in place, one for
+one, after the floorplan. Placement adds the port and repair buffers, and the
+clock tree stage the tree, the copies of the clock gates and most of the hold
+buffers. The tap cells stand in every row from the floorplan on and are
+counted apart, as are the fill and decap cells of the final layout.
+
+============================ =========== ======== ========
+Cells (run r07)              Synthesized Placed   Final
+============================ =========== ======== ========
+Registers and scan flops     21,286      21,286   21,286
+Clock gates and their copies 231         231      1,681
+Logic                        31,332      31,205   31,178
+Port buffers                 \-          1,190    1,117
+Repair buffers               \-          4,610    4,718
+Clock tree buffers           \-          \-       671
+Hold buffers                 \-          \-       2,637
+Total without taps           52,849      58,522   63,288
+Tap cells                    \-          6,267    6,267
+============================ =========== ======== ========
+
+The placed count is 17% over the estimate and the final count 27%. The
+registers alone are 21,286, because the header window of 640 bits is held
+at every walker stage. ``make cell_census`` gives the placed and final
+columns, sorting each instance by its master and by the name that the step
+which added it gives. The synthesized column is the synthesis report's, with
+logic as the rest.
+
 Macros
 ~~~~~~
 
@@ -570,37 +602,41 @@ M1, M2   horizontal 0.018 um 0.54 um       rails along the rows
 M5       vertical   0.12 um  5.4 um        straps
 M6       horizontal 0.288 um 5.4 um        straps
 M7       vertical   0.544 um 21.6 um       straps that share the layer with signals
-M8       horizontal 1.6 um   10.8 um       mesh, power only
-M9       vertical   1.6 um   10.8 um       mesh, power only, block supply pins
+M8       horizontal 1.6 um   21.6 um       mesh, power only, one pair across the 64x21
+M9       vertical   1.6 um   21.6 um       mesh, power only, block supply pins
 ======== ========== ======== ============= ============================================
 
 Over each macro, extra M5 straps cross its M4 supply pins and land on them
-with vias, at least two straps of each net on the 64x21. The straps take about
-5% of the M5 tracks, 11% of the M6 tracks and 5% of the M7 tracks. M7 keeps a
-wide pitch because signals cross the macros on it. M8 and M9 carry nothing
-else, so their pitch of 10.8 um costs no signal tracks, and at 21.6 um the
-estimate below would double.
+with vias, every 2.16 um for each net. The 64x21 has a denser grid of its own,
+described below. The straps take about 5% of the M5 tracks, 11% of the M6
+tracks and 5% of the M7 tracks. M7 keeps a wide pitch because signals cross
+the macros on it. M8 and M9 carry nothing else, so they cost no signal tracks.
+The M8 straps are placed from the position of the 64x21, so that one pair of
+them crosses the middle of that macro.
 
 The macro powers are the specification's figures for static IR drop, taken at
-the typical supply of 0.7 V.
+the typical supply of 0.7 V. The sign-off analysis adds each macro's Liberty
+power to them. The fakeram views charge 1.345 pJ at each clock edge whatever
+the macro's size, which is 2.86 mW at 1.0625 GHz, and 0.13 mW of leakage.
+These views are abstract, so the analysed powers are estimates.
 
-=================== ========= ========= =========
-Macro               Power     Current   Instances
-=================== ========= ========= =========
-fakeram_256x128     6.0 mW    8.57 mA   2
-fakeram_256x64      3.5 mW    5.00 mA   2
-fakeram7_64x256     5.0 mW    7.14 mA   4
-fakeram7_64x21      0.5 mW    0.71 mA   1
-Total                                   39.5 mW, 56.4 mA
-=================== ========= ========= =========
+=================== ========= ========= ========= ======= ============= =========
+Macro               Specified Liberty   Analysed  Current Density       Instances
+=================== ========= ========= ========= ======= ============= =========
+fakeram_256x128     6.0 mW    3.0 mW    9.0 mW    12.8 mA 6.4 µW/um²    2
+fakeram_256x64      3.5 mW    3.0 mW    6.5 mW    9.3 mA  9.2 µW/um²    2
+fakeram7_64x256     5.0 mW    3.1 mW    8.1 mW    11.5 mA 5.2 µW/um²    4
+fakeram7_64x21      0.5 mW    3.0 mW    3.5 mW    5.0 mA  56.6 µW/um²   1
+Total               39.5 mW   27.2 mW   66.7 mW   95.3 mA               9
+=================== ========= ========= ========= ======= ============= =========
 
 The logic is taken as 60 mW until the first power run. Its largest part is
-the clock pins of about 21,000 flops (the window's 768 bits through twelve
-walker stages are 9,216 of them), which draw about 0.8 fJ a cycle each, or
+the clock pins of about 21,000 flops (the window's 640 bits through twelve
+walker stages are 7,680 of them), which draw about 0.8 fJ a cycle each, or
 18 mW at 1.0625 GHz. The 60 mW allows about twice that again for the clock
 tree, the data and leakage. Spread over the 33,270 um² of the core outside the
 macros, this is 2.6 µA/um². The estimate below doubles it to 5.2 µA/um² for
-the densest regions, and takes the densest macro, the 256x64 at 7.1 µA/um².
+the densest regions, and takes the 256x64 at its specified 7.1 µA/um².
 
 Each layer is treated as straps fed at the crossings with the layer above,
 with the load spread evenly, so that the drop along one strap is
@@ -620,21 +656,63 @@ M5 straps              0.39 mV            0.53 mV
 Vias M5 to M6          0.89 mV            1.22 mV
 M6 straps              2.14 mV            2.96 mV
 Vias M6 to M7          0.18 mV            0.24 mV
-M7 straps              1.19 mV            1.65 mV
-Vias M7 to M8          0.07 mV            0.09 mV
-M8 straps              0.17 mV            0.24 mV
-Vias M8 to M9          0.02 mV            0.03 mV
-Total                  5.5 mV (0.79%)     7.0 mV (0.99%)
+M7 straps              4.76 mV            6.60 mV
+Vias M7 to M8          0.14 mV            0.18 mV
+M8 straps              1.36 mV            1.92 mV
+Vias M8 to M9          0.08 mV            0.12 mV
+Total                  10.4 mV (1.48%)    13.8 mV (1.97%)
 ====================== ================== ==================
 
-Each rail therefore drops about 1% from the M9 pins, against the limit of 3%
-per rail (21 mV at 0.7 V, 18.9 mV at 0.63 V). The rest of the limit is left
-to the chip's grid between its bumps and these pins, because the drops of the
-two levels add. The 64x21 draws 0.71 mA through at least two strap crossings
-of each net, which adds under 3 mV at that spot. The logic would need about
-230 mW, almost four times the estimate, to reach 3%. The sign-off run
-measures the drop with the power of the workload, and that figure replaces
-this estimate.
+Each rail therefore drops about 1.5% from the M9 pins in the standard cells
+and 2% over the 256x64, against the limit of 3% per rail (21 mV at 0.7 V,
+18.9 mV at 0.63 V). The rest of the limit is left to the chip's grid between
+its bumps and these pins, because the drops of the two levels add. The M7 and
+M8 rows take most of it, since M8 and M9 are fed only every 21.6 um.
+
+The 64x21 draws 5.0 mA in the sign-off analysis, on 62 um², which is six
+times the density of any other macro. With the common macro grid it had two
+M5 straps of VDD and three of VSS, each joined to M6 only where the two core
+M6 straps of that net cross it. No M7 strap crossed it, so all of its current
+ran along M6 from M7 straps 3.5 to 16 um away and rose through four M5 to M6
+via arrays of two cuts on VDD, six on VSS. On VDD those cuts alone cost
+7.4 mV. The macro read 18.6 mV on VDD and 19.0 mV on VSS, where the cells
+beside it read 6.6 and 7.7 mV.
+
+Its own grid therefore has M5 straps every 1.08 um, five of each net, and an
+M7 pair over the macro that joins the two core M6 straps of each net to the M8
+pair above. The current now rises from the M9 strap over the macro through M8
+and M7 straight to the M6 straps over its M5 straps, and down through ten M5
+to M6 via arrays of each net.
+
+The sign-off run measures the drop with the power of the workload, and its
+figures replace the estimate. Run r07 gives these, with the macros at 66.7 mW
+as analysed.
+
+====== ================ ===============================================
+Rail   Drop (run r07)   Worst point
+====== ================ ===============================================
+VDD    9.7 mV (1.39%)   ``u_delay_buffer/u_data1`` (64x256)
+VSS    8.3 mV (1.19%)   ``u_delay_buffer/u_flags`` (64x21)
+====== ================ ===============================================
+
+Run r05, with the common macro grid over the 64x21, dropped 18.6 mV (2.65%)
+on VDD and 19.0 mV (2.72%) on VSS, both at that macro. With its own grid the
+64x21 drops 5.7 mV on VDD and 8.3 mV on VSS.
+
+The kit update raises the logic's power and leaves the macros' as they are.
+An estimate from the trial layout that first carried this grid (the freeze
+with run r05's clock tree, built at 4 threads, 81.0 mW, VDD 1.38% and VSS
+1.32%) gives its effect. Swapping the 10,004 banned cells of that layout for the next larger drive,
+and the SLVT XOR, XNOR and full adders for LVT, adds 0.28 mW of internal
+power, input-pin load and leakage. Raising the wire capacitance by 10% on M1
+to M3 and 6% on M4 to M7 adds 0.23 mW of switching power. Together they raise
+the logic from 14.3 to 14.8 mW (3.5%) and the block from 81.0 to 81.5 mW.
+Static drop scales with current, so only the logic's share of each drop
+grows. With each instance's power after the swap on this grid, the estimate
+is 9.7 mV (1.38%) on VDD and 9.4 mV (1.34%) on VSS. Even if the whole drop
+scaled with the logic, it would stay at 10.0 mV (1.43%). These ECO figures
+are estimates from the frozen layout, its activity and its extraction, since
+the ECO's own run replaces them.
 
 Clock plan
 ----------
