@@ -3,15 +3,9 @@
 set repo [file dirname [file dirname [file normalize [info script]]]]
 source [file join $repo checks common.tcl]
 
-# Name the banned cells by pattern: inverters, NAND2 and NOR2 below x2 and x2 buffers in every Vt, and
-# the SLVT XOR, XNOR and full adders
-set banned_patterns {
-  "inverters below x2" {INVx1_* INVxp33_* INVxp67_*}
-  "NAND2 below x2" {NAND2x1_* NAND2x1p*_* NAND2xp*_*}
-  "NOR2 below x2" {NOR2x1_* NOR2x1p*_* NOR2xp*_*}
-  "x2 buffers" {BUFx2_*}
-  "SLVT XOR, XNOR and full adders" {XOR*_ASAP7_75t_SL XNOR*_ASAP7_75t_SL FA*_ASAP7_75t_SL}
-}
+# Name the banned cells by pattern, from the list that builds the kit update's copy of the kit
+source [file join $repo eco banned_families.tcl]
+set banned_patterns [read_banned_families [file join $repo eco banned_cells.txt]]
 
 # Read the kit and the design
 set layout_def [setting LAYOUT_DEF ""]

@@ -7,19 +7,8 @@ file mkdir $eco_build/reports
 set_thread_count $::env(ECO_THREADS)
 
 # Read the families that the kit update bans, from the list that built the kit copy
-proc read_banned_families {} {
-    set families {}
-    set list [open eco/banned_cells.txt]
-    foreach line [split [read $list] "\n"] {
-        set line [string trim $line]
-        if {$line eq "" || [string index $line 0] eq "#"} continue
-        set colon [string first : $line]
-        dict set families [string trim [string range $line 0 [expr {$colon - 1}]]] [string range $line [expr {$colon + 1}] end]
-    }
-    close $list
-    return $families
-}
-set banned_families [read_banned_families]
+source eco/banned_families.tcl
+set banned_families [read_banned_families eco/banned_cells.txt]
 
 # Give the banned family of a master, or nothing
 proc banned_family {name} {
