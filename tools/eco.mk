@@ -8,7 +8,7 @@ ECO_GDS := $(ECO_BUILD)/$(DESIGN)_eco.gds
 ECO_THREADS := 4
 
 KIT_UPDATE_FILES := $(KIT_UPDATE)/changes.txt $(KIT_UPDATE)/setRC.tcl $(KIT_UPDATE)/rcx_patterns.rules
-ECO_SHARED := eco/common.tcl eco/banned_cells.txt flow/settings.tcl flow/figures.tcl $(CHECKED_CONSTRAINTS)
+ECO_SHARED := eco/common.tcl eco/banned_families.tcl eco/banned_cells.txt flow/settings.tcl flow/figures.tcl $(CHECKED_CONSTRAINTS)
 
 .PHONY: eco kit_update eco_swap eco_repair eco_route eco_gds
 
