@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Clock gate copy merge on broken netlists
+
+source "$(dirname "$0")/bad_input_common.sh"
+
+netlist=${GATE_COPIES_NETLIST:-$repo/build/10_final.v}
+merge="python3 $repo/checks/merge_gate_copies.py"
+require_layout "$netlist" netlist
+
+# Run the merge on one netlist, keeping its log
+run_merge() {
+    local name=$1
+    echo "merging the clock gate copies of the $name netlist"
+    $merge "$work/$name.v" "$work/$name.merged.v" > "$work/$name.log" 2>&1
+    local status=$?
+    grep -E '^(PASS|FAIL|  error)' "$work/$name.log" | head -5
+    return $status
+}
+
+# Pass only when the merge fails on the netlist with a line matching the message
+expect_refusal() {
+    local name=$1
+    local message=$2
+    if run_merge "$name"; then
+        echo "FAIL: the merge passed the $name netlist"
+        exit 1
+    fi
+    if ! grep -q "^FAIL:" "$work/$name.log" || ! grep -qF "$message" "$work/$name.log"; then
+        echo "FAIL: the $name netlist did not fail with '$message'"
+        exit 1
+    fi
+    echo "the $name netlist is refused, as it should be"
+}
+
+# Make sure the real netlist merges
+cp "$netlist" "$work/real.v"
+if ! run_merge real; then
+    echo "FAIL: the merge does not pass on $netlist, so a break cannot be shown"
+    exit 1
+fi
+
+# Tie the enable of the first copy to the core reset
+copy=$(grep -m1 -oE '^ *ICG[A-Za-z0-9_]+ \\[^ ]+_cluster[0-9]+ ' "$work/real.v" | awk '{print substr($2, 2)}')
+if [ -z "$copy" ]; then
+    echo "FAIL: no clock gate copy in $netlist"
+    exit 1
+fi
+COPY="$copy" perl -0pe 's/(\\\Q$ENV{COPY}\E \s*\([^;]*?\.ENA\()[^)]*\)/${1}core_rst_n)/' "$work/real.v" > "$work/enable.v"
+if cmp -s "$work/real.v" "$work/enable.v"; then
+    echo "FAIL: the enable of $copy could not be retied"
+    exit 1
+fi
+expect_refusal enable "error: pin ENA of $copy is core_rst_n"
+
+# Rename the gate of that copy, leaving the copy without it
+gate=${copy%_cluster*}
+GATE="$gate" perl -pe 's/\\\Q$ENV{GATE}\E( +\()/\\$ENV{GATE}_spare$1/' "$work/real.v" > "$work/orphan.v"
+if cmp -s "$work/real.v" "$work/orphan.v"; then
+    echo "FAIL: the gate $gate could not be renamed"
+    exit 1
+fi
+expect_refusal orphan "error: copy $copy has no clock gate $gate"
+
+echo "PASS: the clock gate copy merge refuses both broken netlists"
