@@ -42,14 +42,17 @@ $(eval $(call layout_stage,10_final,final,$(BUILD)/9_detail_route.odb,$(BUILD)/9
 
 # Equivalence of a layout stage's netlist to the RTL, by default the last. The checker refuses links and
 # inputs in its own folder, so it runs in the real folder behind the build link with its inputs one below.
+# EQUIVALENCE_NETLIST takes another netlist, such as the ECO's.
 EQUIVALENCE_STAGE ?= 6_detail_place
+EQUIVALENCE_NETLIST ?= $(BUILD)/$(EQUIVALENCE_STAGE).v
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
 EQCHECK_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,$(LIBRARY_DIR)/asap7sc7p5t_$(group))) \
 	$(foreach macro,$(MACROS),$(LIBRARY_DIR)/$(macro).lib)
+EQUIVALENCE_SOURCE := $(if $(filter $(BUILD)/$(EQUIVALENCE_STAGE).v,$(EQUIVALENCE_NETLIST)),$(BUILD)/$(EQUIVALENCE_STAGE).odb,$(EQUIVALENCE_NETLIST))
 
-$(BUILD)/stamps/eqcheck: $(BUILD)/$(EQUIVALENCE_STAGE).odb FORCE
-	$(call stamp,$(RTL) $(BUILD)/$(EQUIVALENCE_STAGE).v $(BUILD)/1_synth.v tools/eqcheck.yaml,$(GATESYN_VERSION) $(EQCHECK_VERSION) $(HEADER_BYTES))
+$(BUILD)/stamps/eqcheck: $(EQUIVALENCE_SOURCE) FORCE
+	$(call stamp,$(RTL) $(EQUIVALENCE_NETLIST) $(BUILD)/1_synth.v tools/eqcheck.yaml checks/merge_gate_copies.py,$(GATESYN_VERSION) $(EQCHECK_VERSION) $(HEADER_BYTES))
 
 equivalence: $(BUILD)/eqcheck/passed
 
@@ -60,11 +63,13 @@ $(BUILD)/eqcheck/passed: $(BUILD)/stamps/eqcheck
 	gatesyn ref --top $(DESIGN) $(if $(HEADER_BYTES),-G HEADER_BYTES=$(HEADER_BYTES)) $(addprefix --lib ,$(EQCHECK_LIBS)) \
 		--remove-port scan_out --findings $(EQCHECK_DIR)/in/reference.findings -o $(EQCHECK_DIR)/in/reference.v $(RTL)
 	cp -r $(BUILD)/1_synth/stages $(EQCHECK_DIR)/in/stages
-	@echo "Taking the scan outputs off a copy of the $(EQUIVALENCE_STAGE) netlist"
+	@echo "Taking the scan outputs off a copy of $(EQUIVALENCE_NETLIST)"
 	perl -0pe 's/,\s*scan_out\);/);/; s/\boutput \[15:0\] scan_out;/wire [15:0] scan_out;/' \
-		$(BUILD)/$(EQUIVALENCE_STAGE).v > $(EQCHECK_DIR)/in/netlist.v
+		$(EQUIVALENCE_NETLIST) > $(EQCHECK_DIR)/in/layout.v
+	@echo "Merging the clock gate copies of the tree back into their gates"
+	python3 checks/merge_gate_copies.py $(EQCHECK_DIR)/in/layout.v $(EQCHECK_DIR)/in/netlist.v
 	sed -e "s|@LIBRARIES@|$(subst $(space),$(comma) ,$(foreach library,$(EQCHECK_LIBS),'$(library)'))|" tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
-	@echo "Proving the $(EQUIVALENCE_STAGE) netlist equal to the RTL"
+	@echo "Proving $(EQUIVALENCE_NETLIST) equal to the RTL"
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml
 	touch $@
 
