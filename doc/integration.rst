@@ -1,0 +1,453 @@
+Psaltery-TTE integration notes
+==============================
+
+Psaltery-TTE is a flat ASAP7 block that terminates VXLAN, GENEVE and NVGRE
+tunnels on the receive path of one 400GbE port. Each SmartNIC carries two
+instances, one per port, each between its port's MAC and the inner-header
+classifier. Every port, pin and supply described here belongs to one
+instance, and the chip connects each instance on its own.
+
+Figures come from the sign-off run of the frozen block (run r07) unless a
+table names another run. Pin positions are given for the block in its own
+orientation, in um from the lower-left corner of the die. The function of
+every port is in the interface description.
+
+Frozen and ECO databases
+------------------------
+
+Two databases are handed off. The frozen block is signed off on the
+original kit. The ECO database is the frozen one after the kit update,
+which bans the smallest inverters, NAND2 and NOR2 cells, the x2 buffers and
+the SLVT XOR, XNOR and full adders, and raises wire capacitance by 10% on M1
+to M3 and 6% on M4 to M7. The ECO database replaces the frozen one once it
+is signed off. Until then the frozen views let you start.
+
+The ECO keeps the outline, the macros and every pin. In the routed ECO
+layout of run r08 the pin section is identical to the frozen layout's,
+shape for shape, and so are the die and the nine macro placements. Its
+scan chains have the same lengths.
+
+=================================== ===================== =======================
+Figure                              Frozen (r07)          ECO (r09)
+=================================== ===================== =======================
+Setup WNS, functional mode, SS      +87.2 ps              |eco-setup-func-ss|
+Hold WNS, functional mode, FF       +4.3 ps               |eco-hold-func-ff|
+Setup WNS, shift mode, SS           +733.6 ps             |eco-setup-shift-ss|
+Hold WNS, shift mode, FF            +4.3 ps               |eco-hold-shift-ff|
+Power at TT, workload (estimate)    87.9 mW               |eco-power-tt|
+Static IR drop, VDD                 9.74 mV (1.39%)       |eco-ir-vdd|
+Static IR drop, VSS                 8.34 mV (1.19%)       |eco-ir-vss|
+Sign-off verdict                    SIGNOFF PASS          |eco-verdict|
+=================================== ===================== =======================
+
+The ECO database is not signed off yet. The flow's own timing of the first
+ECO layout (run r08) gave +11.2 ps of setup slack at SS and +3.7 ps of hold
+slack at FF.
+
+Outline and macros
+------------------
+
+The die is 245.700 by 196.560 um (48,295 um²), 1.25 times as wide as it is
+high, so the two instances take 96,590 um² of the chip. The core lies
+1.296 um inside the west and east edges and 1.350 um inside the north and
+south edges. The nine SRAM macros are fixed inside the core, and the
+block's own routes cross them on M5 to M7.
+
+Signal pins
+-----------
+
+Every signal pin lies on the die edge, on M4 on the west and east edges and
+on M5 on the north and south edges. An M4 pin is 0.084 um deep and 0.024 um
+wide, and an M5 pin 0.024 um wide and 0.084 um deep. Spans give pin centres,
+along y on the west and east edges and along x on the north and south edges.
+
+===== ===== ===== ====================== ================== ==========================================
+Edge  Layer Pins  Span (um)              Pitch, least/mean  Ports
+===== ===== ===== ====================== ================== ==========================================
+West  M4    580   1.500 to 195.036       0.288 / 0.334 um   ``mac_*``
+East  M4    611   50.220 to 146.172      0.144 / 0.157 um   ``cls_*``
+North M5    85    5.772 to 83.724        0.912 / 0.928 um   ``reg_*``, with ``reg_clk`` and ``reg_rst_n``
+South M5    35    103.404 to 142.284     1.104 / 1.144 um   ``core_clk``, ``core_rst_n``, ``scan_*``
+Total       1,311
+===== ===== ===== ====================== ================== ==========================================
+
+Each stream is laid out by byte lane from the south end of its span. A
+lane's eight data bits stand beside its keep bit, and the controls sit
+between lanes 31 and 32. The register port runs from west to east in the
+order of the table below. On the south edge the pair of chain 15 comes
+first from the west, then chains 0 to 6, the scan enable, the core reset
+and the clock, then chains 7 to 14, each chain's input beside its output.
+
+==================== ========= ===== ===== ==== ====================
+Port                 Direction Edge  Layer Bits Span (um)
+==================== ========= ===== ===== ==== ====================
+``mac_tdata[511:0]`` in        West  M4    512  1.500 to 194.700
+``mac_tkeep[63:0]``  in        West  M4    64   4.188 to 195.036
+``mac_tvalid``       in        West  M4    1    97.788
+``mac_tready``       out       West  M4    1    98.124
+``mac_tlast``        in        West  M4    1    98.460
+``mac_tuser``        in        West  M4    1    98.796
+``cls_tdata[511:0]`` out       East  M4    512  50.220 to 145.980
+``cls_tkeep[63:0]``  out       East  M4    64   51.468 to 146.172
+``cls_tvalid``       out       East  M4    1    95.532
+``cls_tready``       in        East  M4    1    95.676
+``cls_tlast``        out       East  M4    1    95.820
+``cls_tuser[31:0]``  out       East  M4    32   96.012 to 100.860
+``reg_clk``          in        North M5    1    5.772
+``reg_rst_n``        in        North M5    1    6.684
+``reg_req``          in        North M5    1    7.596
+``reg_we``           in        North M5    1    8.556
+``reg_addr[15:0]``   in        North M5    16   9.468 to 23.388
+``reg_wdata[31:0]``  in        North M5    32   24.300 to 53.100
+``reg_ack``          out       North M5    1    54.012
+``reg_rdata[31:0]``  out       North M5    32   54.972 to 83.724
+``scan_in[15:0]``    in        South M5    16   103.404 to 141.132
+``scan_out[15:0]``   out       South M5    16   104.556 to 142.284
+``scan_en``          in        South M5    1    121.692
+``core_rst_n``       in        South M5    1    122.844
+``core_clk``         in        South M5    1    123.996
+==================== ========= ===== ===== ==== ====================
+
+Every port has a buffer next to its pin. The block was signed off with a
+``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output. A weaker
+driver or a larger load belongs to the chip's share of the port budget.
+
+Power
+-----
+
+Supply pins
+~~~~~~~~~~~
+
+The block's supply pins are its M9 straps over their whole length. M8 and M9
+carry power only, and no signal of the block uses them. The straps run
+north to south over the core. They alternate, each VDD strap 1.6 um east of
+a VSS strap, with one more VSS strap at the east end.
+
+===== ====== ========================================== ====== ======================
+Net   Straps West edges (um)                            Width  Extent in y (um)
+===== ====== ========================================== ====== ======================
+VSS   12     4.496 + 21.6 k, for k = 0 to 11            1.6 um 1.341 to 195.219
+VDD   11     7.696 + 21.6 k, for k = 0 to 10            1.6 um 1.341 to 195.219
+===== ====== ========================================== ====== ======================
+
+Grid
+~~~~
+
+The grid runs from the cell rails up to the M8 and M9 mesh. Each macro has
+extra M5 straps across its M4 supply pins, and the 64x21 has a denser grid
+of its own. The specification derives the grid in its section Power grid.
+
+======== ========== ======== ============= =============================================
+Layer    Direction  Width    Pitch per net Use
+======== ========== ======== ============= =============================================
+M1, M2   horizontal 0.018 um 0.54 um       rails along the rows
+M5       vertical   0.12 um  5.4 um        straps
+M6       horizontal 0.288 um 5.4 um        straps
+M7       vertical   0.544 um 21.6 um       straps, sharing the layer with signals
+M8       horizontal 1.6 um   21.6 um       mesh, power only, 9 straps of each net
+M9       vertical   1.6 um   21.6 um       mesh, power only, the supply pins
+======== ========== ======== ============= =============================================
+
+Connecting the chip's grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract blocks M9 over the whole outline, so the chip's grid joins the
+block from the layer above (Pad in the kit's technology LEF), with V9 vias
+onto the straps. Join every strap, and join each one along its length, not
+only at its ends. Sign-off measures the block's drop with an ideal supply
+over the whole length of each strap, so in that analysis no current runs
+along a strap. A strap that is fed at fewer points adds the drop along its
+own length.
+
+The table estimates that added drop for one strap, with the current of the
+workload spread evenly along it. It takes M9 at 0.401 ohm per square, as the
+sign-off analysis does, so a strap has 48.6 ohm from end to end.
+
+======================================== ============== ==============
+Feed points along each strap             VDD            VSS
+======================================== ============== ==============
+At its two ends only                     69.3 mV (9.9%) 63.6 mV (9.1%)
+Every 43.2 um                            3.4 mV (0.49%) 3.2 mV (0.45%)
+Every 21.6 um                            0.9 mV (0.12%) 0.8 mV (0.11%)
+======================================== ============== ==============
+
+Cross the straps with the chip's straps at a pitch of 21.6 um or less. The
+block draws 87.9 mW at TT on the workload (an estimate, see below), which is
+125.6 mA at 0.7 V for each instance and 251 mA for the two.
+
+Static IR drop
+--------------
+
+The block is held to a static drop of at most 3% of each rail (21 mV at
+0.7 V), measured from its M9 straps with ideal supplies, at the power of the
+workload. The drop in the chip's grid, from its bumps down to these straps,
+adds to the block's own, so the two levels share one limit.
+
+====== ================ =============================================== ==============
+Rail   Drop (run r07)   Worst point                                     Drop (ECO)
+====== ================ =============================================== ==============
+VDD    9.74 mV (1.39%)  ``u_delay_buffer/u_data1`` (64x256) at          |eco-ir-vdd|
+                        (227.8, 171.7)
+VSS    8.34 mV (1.19%)  ``u_delay_buffer/u_flags`` (64x21) at           |eco-ir-vss|
+                        (160.6, 98.1)
+====== ================ =============================================== ==============
+
+If the chip holds each rail to 3% from bump to cell, its own grid may drop
+up to 11.3 mV (1.61%) on VDD and 12.7 mV (1.81%) on VSS at the block's
+straps, with the frozen block's figures. Budget with the ECO's figures once
+they are in. The specification estimates them from the frozen layout at
+1.38% on VDD and 1.34% on VSS. Both worst points lie at the delay buffer's
+macros in the eastern half, so give the straps there your densest feed.
+
+Clocks
+------
+
+The block has two clocks, asynchronous to each other. Both use the rising
+edge only. Treat them as asynchronous at the chip as well. The register
+crossing between them is inside the block, and the block's own constraints
+bound it.
+
+============ ====== =============== ============== ===========================
+Clock        Pin    Period          Uncertainty    Mean arrival at registers,
+                                    (setup, hold)  SS / TT / FF (run r07)
+============ ====== =============== ============== ===========================
+``core_clk`` south  941 ps, and     28 ps, 8 ps    256.5 / 197.2 / 165.4 ps
+                    10 ns in shift
+``reg_clk``  north  10 ns           28 ps, 8 ps    75.7 / 55.6 / 45.4 ps
+============ ====== =============== ============== ===========================
+
+The mean arrivals are the block's insertion delays, from its clock pins to
+its registers. They change with the ECO to |eco-core-clk-arrival| for
+``core_clk`` and |eco-reg-clk-arrival| for ``reg_clk``. Balance the chip's
+registers that face the block's ports against them, since the port budgets
+below count from these arrivals.
+
+Inside the block the skew between ``core_clk`` registers is 35.1 ps at SS,
+and the registers on port paths lie within 10.5 ps of the mean.
+Clock slew at the register pins is at most 24.7 ps at TT. The narrowest
+pulse width check leaves 412 ps at SS with a duty cycle of 50%. The jitter
+of each clock must stay within its uncertainty in the table.
+
+Drive each clock pin at least as strongly as the ``BUFx4_ASAP7_75t_R`` that
+the block was signed off with. The block's own worst hold slack between two
+of its registers is +4.5 ps at FF (walker level 0), which leaves little for
+a slower clock edge at the pin.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each one is released
+inside the block through two-stage synchronizers, so you may drive them from
+any clock domain or from none. A reset takes effect two edges of its clock
+after the pin falls, and ends two edges after it rises. The block bounds the
+wire from each reset pin to its first synchronizer stages to one
+``core_clk`` period, which run r07 meets with at least 872 ps to spare.
+
+============== ===== ===================================== =========================================
+Reset          Pin   Synchronized into                     Hold low at least
+============== ===== ===================================== =========================================
+``core_rst_n`` south ``core_clk``                          4 ``core_clk`` cycles, clock running
+``reg_rst_n``  north ``reg_clk`` for the register block,   4 ``reg_clk`` cycles, both clocks running
+                     and ``core_clk`` for the core half
+                     of the register crossing
+============== ===== ===================================== =========================================
+
+Start both clocks before either reset ends. After ``core_rst_n`` rises the
+block writes every termination entry invalid, which takes 256 ``core_clk``
+cycles. ``mac_tready`` stays low and ``STATUS.CORE_BUSY`` reads 1 until
+then. The block then discards MAC beats up to and including the first
+``mac_tlast``. The classifier's receive side must share ``core_rst_n``,
+because a packet cut by a core reset leaves without ``cls_tlast``. The
+interface description gives every outcome of a reset in its sections
+Clocks and resets and Where requests meet.
+
+Port budgets
+------------
+
+Each budget is the time that the chip may take outside the block, counted
+from the edge of the port's clock as it arrives, on average, at the block's
+registers. An input must reach its pin no later than the maximum after that
+edge, and must not change earlier than the minimum after it. For an output,
+the chip's wire and the setup of its capturing register must fit in the
+maximum before the next edge, and the minimum is the hold that the block
+guarantees after it.
+
+======================== ============================================ ============ ============= =============
+Interface                Ports                                        Clock        Functional    Shift
+                                                                                   max, min      max, min
+======================== ============================================ ============ ============= =============
+MAC stream               ``mac_*`` in, ``mac_tready`` out             ``core_clk`` 380 ps, 0     4,000 ps, 0
+Classifier stream        ``cls_*`` out, ``cls_tready`` in             ``core_clk`` 425 ps, 0     4,000 ps, 0
+Register port            ``reg_req``, ``reg_we``, ``reg_addr``,       ``reg_clk``  5,000 ps, 0   4,000 ps, 0
+                         ``reg_wdata`` in, ``reg_ack``, ``reg_rdata``
+                         out
+Scan chains 0 to 14      ``scan_in[14:0]``, ``scan_out[14:0]``,       ``core_clk`` 376.4 ps, 0   4,000 ps, 0
+                         ``scan_en``
+Scan chain 15            ``scan_in[15]``, ``scan_out[15]``            ``reg_clk``  4,000 ps, 0   4,000 ps, 0
+Resets                   ``core_rst_n``, ``reg_rst_n``                none         asynchronous  asynchronous
+======================== ============================================ ============ ============= =============
+
+The scan budgets are 40% of the period of the port's clock. ``scan_en`` is
+held at 0 in the functional mode and at 1 in the shift mode, so its budget
+binds nothing.
+
+Every output of the block leaves from a register, and every input ends at
+a register or a clock-gate enable. The table gives the slack that the block
+keeps beyond its share in the functional mode. In the shift mode every port
+but the resets keeps at least 5,469 ps of setup slack at SS, and its hold
+slack is the same as in the functional mode.
+
+============================ ============= ======================= ============= =====================
+Ports (run r07)              Setup at SS   Worst port              Hold at FF    Worst port
+============================ ============= ======================= ============= =====================
+MAC inputs                   +165.0 ps     ``mac_tvalid``          +9.8 ps       ``mac_tdata[29]``
+``mac_tready``               +235.1 ps                             +121.0 ps
+Classifier outputs           +340.0 ps     ``cls_tdata[0]``        +35.0 ps      ``cls_tkeep[14]``
+``cls_tready``               +180.7 ps                             +22.6 ps
+Register inputs              +4,469.1 ps   ``reg_addr[8]``         +4.3 ps       ``reg_wdata[31]``
+Register outputs             +4,842.6 ps   ``reg_rdata[0]``        +43.2 ps      ``reg_rdata[22]``
+Scan inputs 0 to 14          +268.3 ps     ``scan_in[2]``          +7.9 ps       ``scan_in[3]``
+Scan outputs 0 to 14         +257.8 ps     ``scan_out[13]``        +57.1 ps      ``scan_out[5]``
+Scan chain 15                +5,712.2 ps   ``scan_out[15]``        +48.5 ps      ``scan_in[15]``
+============================ ============= ======================= ============= =====================
+
+The hold slack of the inputs is small, so keep to the minimum of 0. Data
+launched by a chip register that is clocked at the block's mean arrival
+meets it with the register's own clock-to-output delay.
+
+Scan
+----
+
+The block has 16 scan chains, which hold all its 21,286 flops. Chains 0 to
+14 shift on ``core_clk`` and chain 15 on ``reg_clk``, and no chain crosses
+between them, so the two clocks need no phase relation in shift. Both run at
+10 ns (100 MHz) in the shift mode.
+
+===== ============ ===== =============== ================ =========================
+Chain Clock        Flops ``scan_in`` at  ``scan_out`` at  Bit at ``scan_out``
+                         x (um)          x (um)
+===== ============ ===== =============== ================ =========================
+0     ``core_clk`` 1,411 105.708         106.860          inverted
+1     ``core_clk`` 1,411 108.012         109.116          inverted
+2     ``core_clk`` 1,411 110.268         111.420          inverted
+3     ``core_clk`` 1,411 112.572         113.724          inverted
+4     ``core_clk`` 1,411 114.828         115.980          inverted
+5     ``core_clk`` 1,411 117.132         118.284          inverted
+6     ``core_clk`` 1,411 119.436         120.588          inverted
+7     ``core_clk`` 1,411 125.148         126.300          inverted
+8     ``core_clk`` 1,411 127.404         128.556          inverted
+9     ``core_clk`` 1,411 129.708         130.860          inverted
+10    ``core_clk`` 1,411 132.012         133.116          inverted
+11    ``core_clk`` 1,411 134.268         135.420          inverted
+12    ``core_clk`` 1,411 136.572         137.724          inverted
+13    ``core_clk`` 1,411 138.828         139.980          inverted
+14    ``core_clk`` 1,412 141.132         142.284          as shifted in
+15    ``reg_clk``  120   103.404         104.556          as shifted in
+===== ============ ===== =============== ================ =========================
+
+A bit shifted in at ``scan_in`` reaches ``scan_out`` after as many shift
+cycles as the chain has flops. On chains 0 to 13 it arrives inverted,
+because the chain passes through an odd number of inverting flop outputs.
+The netlist view holds the chains as stitched.
+
+``scan_en`` is active high. While it is 1, every clock gate is open and the
+nine SRAMs are disabled. Hold it at 0 in functional operation. Neither mode
+times a path from ``scan_en``, so change it only while both clocks are
+stopped.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each database, under
+``build/handoff/frozen/`` and ``build/handoff/eco/``. The ECO's views come
+from the updated copy of the kit, so its parasitics carry the raised wire
+capacitance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - File
+     - Corner
+     - Contents
+   * - ``psaltery_tte.gds``
+     - \-
+     - The whole layout, with the nine SRAM macros as empty cells named after
+       their masters, because the kit has no layout for them.
+   * - ``psaltery_tte.lef``
+     - \-
+     - The abstract: outline, the 1,311 signal pins, the M9 straps as the
+       ``VDD`` and ``VSS`` pins, and M1 to M9 blocked over the whole outline.
+   * - ``psaltery_tte.v``
+     - \-
+     - The routed netlist with the scan chains stitched, without supply pins,
+       tap cells and fill.
+   * - ``psaltery_tte_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
+     - Timing models of the functional mode, each written with its own corner
+       alone loaded. They give setup and hold of each input and
+       clock-to-output of each output at the clock pins, so the block's clock
+       tree is inside them. They leave out the boundary driver, which the chip
+       times itself.
+   * - ``psaltery_tte_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - SS, TT, FF
+     - Parasitics of the routed wires. The kit has one set of extraction
+       rules, so the three files hold the same extraction and are named by
+       corner to pair with the timing models.
+   * - ``psaltery_tte_func.sdc``, ``psaltery_tte_shift.sdc``
+     - every corner
+     - The constraints of each mode as the block was signed off with them,
+       with every value and port delay resolved, so that each file stands
+       alone. Each port delay counts from the clock pin of one register near
+       the mean arrival, named by ``-reference_pin``.
+
+The timing models cover the functional mode only. Time the shift mode, or
+the block flat in the chip, with the netlist, the parasitics and the
+constraint file of the mode.
+
+Typical-only SRAM views
+-----------------------
+
+The SRAM macros (``fakeram_256x128``, ``fakeram_256x64``,
+``fakeram7_64x256`` and ``fakeram7_64x21``) are abstract views of the kit,
+with timing at 0.7 V and 25 C only. Every corner reads that one view.
+Sign-off derates the macros' cell delays by 10%, early and late, where
+every other cell gets 5%. Figures that rest on these views are estimates.
+
+- Paths into and out of the macros are estimates at every corner. In run r07
+  the worst setup slack into a macro pin is +277.9 ps at SS and the worst
+  hold slack +11.9 ps at FF, into the write data of
+  ``u_delay_buffer/u_data2``. Each macro input needs 50 ps of hold, 55 ps
+  with the derate.
+- The port timing does not rest on them. No port path passes through a
+  macro. Only ``scan_en`` reaches the macros, at their chip enables, and it
+  is constant in each mode. The timing models' arcs hold no macro delay.
+- Power and IR drop are estimates. Each macro draws its Liberty power, about
+  2.86 mW at 1.0625 GHz and 0.13 mW of leakage, plus the
+  specified 6.0, 3.5, 5.0 or 0.5 mW. The macros make 66.7 mW of the 87.9 mW,
+  and the worst point of each rail lies at a macro.
+- The GDS holds no layout for the macros, so the block's DRC and LVS treat
+  them as black boxes with their LEF pins. The chip's GDS merge must supply
+  them or keep them the same way.
+
+What was run
+------------
+
+The frozen block passed a whole sign-off run (run r07) in both modes at SS,
+TT and FF, on the layout whose views are handed off. Its DRC deck ran on
+100 of the die's 500 windows. The ECO database has been built (run r08) but
+not signed off, and its figures above wait for run r09. The views have not
+been timed in a chip. The figures on this page come from the sign-off
+report of run r07, the routed layouts of runs r07 and r08, and a trace of
+the scan chains through both routed netlists.
+
+.. |eco-setup-func-ss| replace:: pending (r09)
+.. |eco-hold-func-ff| replace:: pending (r09)
+.. |eco-setup-shift-ss| replace:: pending (r09)
+.. |eco-hold-shift-ff| replace:: pending (r09)
+.. |eco-power-tt| replace:: pending (r09)
+.. |eco-ir-vdd| replace:: pending (r09)
+.. |eco-ir-vss| replace:: pending (r09)
+.. |eco-verdict| replace:: pending (r09)
+.. |eco-core-clk-arrival| replace:: pending (r09)
+.. |eco-reg-clk-arrival| replace:: pending (r09)
