@@ -4,6 +4,13 @@ import sys
 
 import pya
 
+# Stop with a message and a failing exit code. KLayout ends a script that calls sys.exit with a message
+# with code 0 and prints nothing, so the message is printed here first.
+def fail(message):
+    print(f"Error: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
 # Take the settings from the command line (klayout -rd NAME=VALUE)
 platform = globals()["platform"]
 layout_def = globals()["layout_def"]
@@ -40,7 +47,7 @@ layout.read(layout_def, options)
 # Keep the macros as empty cells, which sign-off takes as black boxes with their LEF pins
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"Error: {layout_def} holds no cell {design}")
+    fail(f"{layout_def} holds no cell {design}")
 for macro in macros:
     cell = layout.cell(macro)
     if cell is not None:
@@ -56,16 +63,16 @@ for index in top.called_cells():
     if name.endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL")) and name not in drawn:
         missing.add(name)
 if missing:
-    sys.exit(f"Error: no layout for {', '.join(sorted(missing))}")
+    fail(f"no layout for {', '.join(sorted(missing))}")
 
 # Fail on a layout without vias, which a missing technology LEF would give
 cuts = layout.find_layer(pya.LayerInfo(25, 0))
 if cuts is None or top.begin_shapes_rec(cuts).at_end():
-    sys.exit("Error: the layout has no V2 cuts; the technology LEF was not read")
+    fail("the layout has no V2 cuts; the technology LEF was not read")
 
 # Write the GDS with the design as its only top cell
 tops = [cell.name for cell in layout.top_cells()]
 if tops != [design]:
-    sys.exit(f"Error: the layout has top cells {', '.join(tops)}")
+    fail(f"the layout has top cells {', '.join(tops)}")
 print(f"Writing {layout_gds}")
 layout.write(layout_gds)
