@@ -28,6 +28,7 @@ endef
 
 include tools/flow.mk
 include tools/eco.mk
+include tools/handoff.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -96,12 +97,6 @@ function:
 early: $(BUILD)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-# Build the layout to GDS and run every check of the sign-off command on it, then the project's own
-# checks on the final layout, outside CI
-signoff: $(BUILD)/$(DESIGN).gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)
-	$(MAKE) --no-print-directory final_checks
-
 # Census of the frozen layout on the kit update's copy of the kit, with no repair
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 .PHONY: kit_census
@@ -113,14 +108,95 @@ kit_census: $(KIT_UPDATE)/changes.txt $(BUILD)/$(DESIGN).gds
 # The final netlist, DEF and parasitics are written with the final stage's database
 $(BUILD)/10_final.v $(BUILD)/10_final.def $(BUILD)/10_final.spef: $(BUILD)/10_final.odb ;
 
+# Run one part of a group of checks and add its result to the group's list, so that a failing part
+# hides none of the parts after it. The arguments are the list, the part, the part that must have
+# passed before it (or nothing) and the command.
+define run_part
+@echo "=== $(2): started $$(date -u +%T)"
+@if [ -n "$(3)" ] && ! grep -qx "$(3) PASS" $(1); then echo "=== $(2): not run, because $(3) did not pass"; echo "$(2) FAIL" >> $(1); elif $(4); then echo "$(2) PASS" >> $(1); else echo "$(2) FAIL" >> $(1); fi
+endef
+
+# Start a group's list of results, and end the group with its results, failing if any part failed
+define start_parts
+@mkdir -p $(dir $(1)) && rm -f $(1) && touch $(1)
+endef
+
+define end_parts
+@echo "$(2):" && awk '{ printf "  %-28s %s\n", $$1, $$2 }' $(1)
+@! grep -q ' FAIL$$' $(1)
+endef
+
+CHECK_RESULTS := $(BUILD)/checks
+
 # The project's checks on the final layout
+FINAL_RESULTS := $(CHECK_RESULTS)/final_checks.txt
 .PHONY: final_checks
 final_checks: $(BUILD)/10_final.v $(BUILD)/10_final.def $(BUILD)/10_final.spef
-	$(MAKE) --no-print-directory end_utilization_check ROUTED_DEF=$(BUILD)/10_final.def
-	$(MAKE) --no-print-directory clock_check CLOCK_TREE_DEF=$(BUILD)/10_final.def CLOCK_SPEF=$(BUILD)/10_final.spef
-	$(MAKE) --no-print-directory vt_check banned_cells CELLS_DEF=$(BUILD)/10_final.def
-	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(BUILD)/10_final.v
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=10_final
+	$(call start_parts,$(FINAL_RESULTS))
+	$(call run_part,$(FINAL_RESULTS),end_utilization,,$(MAKE) --no-print-directory end_utilization_check ROUTED_DEF=$(BUILD)/10_final.def)
+	$(call run_part,$(FINAL_RESULTS),clock_targets,,$(MAKE) --no-print-directory clock_check CLOCK_TREE_DEF=$(BUILD)/10_final.def CLOCK_SPEF=$(BUILD)/10_final.spef)
+	$(call run_part,$(FINAL_RESULTS),vt_share,,$(MAKE) --no-print-directory vt_check CELLS_DEF=$(BUILD)/10_final.def)
+	$(call run_part,$(FINAL_RESULTS),banned_cells,,$(MAKE) --no-print-directory banned_cells CELLS_DEF=$(BUILD)/10_final.def)
+	$(call run_part,$(FINAL_RESULTS),scan_shift,,$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(BUILD)/10_final.v)
+	$(call run_part,$(FINAL_RESULTS),equivalence,,$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=10_final)
+	$(call run_part,$(FINAL_RESULTS),gate_copies_bad_input,,$(MAKE) --no-print-directory gate_copies_test GATE_COPIES_NETLIST=$(BUILD)/10_final.v)
+	$(call end_parts,$(FINAL_RESULTS),Checks of the final layout)
+
+# The project's checks on the ECO layout, each followed by its bad-input test on the same inputs. The
+# ECO layout may hold no banned cell, its macros must stand as in the frozen layout, and its clock tree
+# is timed with the kit update's Liberty.
+ECO_DEF := $(ECO_BUILD)/3_route.def
+ECO_NETLIST := $(ECO_BUILD)/3_route.v
+ECO_SPEF := $(ECO_BUILD)/3_route.spef
+FROZEN_DEF := $(BUILD)/10_final.def
+ECO_RESULTS := $(CHECK_RESULTS)/eco_checks.txt
+ECO_SIM_BUILD := $(ECO_BUILD)/simchecks
+ECO_CELLS := CELLS_DEF=$(ECO_DEF) BANNED_MAX=0
+ECO_CLOCKS := CLOCK_TREE_DEF=$(ECO_DEF) CLOCK_SPEF=$(ECO_SPEF) CLOCK_PLATFORM_DIR=$(abspath $(KIT_UPDATE))
+.PHONY: eco_checks
+
+eco_checks: $(ECO_NETLIST) $(ECO_DEF) $(ECO_SPEF) $(FROZEN_DEF) $(KIT_UPDATE)/changes.txt
+	$(call start_parts,$(ECO_RESULTS))
+	$(call run_part,$(ECO_RESULTS),banned_cells,,$(MAKE) --no-print-directory banned_cells $(ECO_CELLS))
+	$(call run_part,$(ECO_RESULTS),banned_cells_bad_input,,$(MAKE) --no-print-directory banned_cells_test $(ECO_CELLS))
+	$(call run_part,$(ECO_RESULTS),macro_placement,,$(MAKE) --no-print-directory macro_check MACRO_DEF=$(ECO_DEF))
+	$(call run_part,$(ECO_RESULTS),macro_placement_bad_input,,$(MAKE) --no-print-directory macro_check_test MACRO_DEF=$(ECO_DEF))
+	$(call run_part,$(ECO_RESULTS),vt_share,,$(MAKE) --no-print-directory vt_check CELLS_DEF=$(ECO_DEF))
+	$(call run_part,$(ECO_RESULTS),vt_share_bad_input,,$(MAKE) --no-print-directory vt_check_test CELLS_DEF=$(ECO_DEF))
+	$(call run_part,$(ECO_RESULTS),end_utilization,,$(MAKE) --no-print-directory end_utilization_check ROUTED_DEF=$(ECO_DEF))
+	$(call run_part,$(ECO_RESULTS),end_utilization_bad_input,,$(MAKE) --no-print-directory end_utilization_check_test ROUTED_DEF=$(ECO_DEF))
+	$(call run_part,$(ECO_RESULTS),clock_targets,,$(MAKE) --no-print-directory clock_check $(ECO_CLOCKS))
+	$(call run_part,$(ECO_RESULTS),clock_targets_bad_input,,$(MAKE) --no-print-directory clock_check_test $(ECO_CLOCKS))
+	$(call run_part,$(ECO_RESULTS),scan_shift,,$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ECO_NETLIST) SCAN_REFERENCE=$(ECO_NETLIST) SIM_BUILD=$(ECO_SIM_BUILD))
+	$(call run_part,$(ECO_RESULTS),scan_shift_broken,,$(MAKE) --no-print-directory scan_shift_broken SCAN_NETLIST=$(ECO_NETLIST) SIM_BUILD=$(ECO_SIM_BUILD))
+	$(call run_part,$(ECO_RESULTS),equivalence,,$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_NETLIST))
+	$(call run_part,$(ECO_RESULTS),gate_copies_bad_input,,$(MAKE) --no-print-directory gate_copies_test GATE_COPIES_NETLIST=$(ECO_NETLIST))
+	$(call end_parts,$(ECO_RESULTS),Checks of the ECO layout)
+
+# Build both databases to GDS, run the sign-off command and the project's checks on each and write the hand-off
+# views, outside CI.
+# A part runs even when an earlier one failed, unless its database did not build. The sign-off runs go one
+# after the other, because each needs about 36 GB at its peak, and only SIGNOFF PASS counts as a pass.
+# SIGNOFF_FLAGS adds options to both runs (such as --release).
+SIGNOFF_FLAGS ?=
+SIGNOFF_RESULTS := $(BUILD)/signoff/results.txt
+
+signoff:
+	$(call start_parts,$(SIGNOFF_RESULTS))
+	@rm -f $(FINAL_RESULTS) $(ECO_RESULTS) $(BUILD)/signoff/frozen_signoff.log $(BUILD)/signoff/eco_signoff.log
+	$(call run_part,$(SIGNOFF_RESULTS),frozen_database,,$(MAKE) --no-print-directory gds)
+	$(call run_part,$(SIGNOFF_RESULTS),eco_database,,$(MAKE) --no-print-directory eco)
+	$(call run_part,$(SIGNOFF_RESULTS),frozen_signoff,frozen_database,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) 2>&1 | tee $(BUILD)/signoff/frozen_signoff.log && tail -n 1 $(BUILD)/signoff/frozen_signoff.log | grep -q '^SIGNOFF PASS')
+	$(call run_part,$(SIGNOFF_RESULTS),eco_signoff,eco_database,signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco 2>&1 | tee $(BUILD)/signoff/eco_signoff.log && tail -n 1 $(BUILD)/signoff/eco_signoff.log | grep -q '^SIGNOFF PASS')
+	$(call run_part,$(SIGNOFF_RESULTS),final_checks,frozen_database,$(MAKE) --no-print-directory final_checks)
+	$(call run_part,$(SIGNOFF_RESULTS),eco_checks,eco_database,$(MAKE) --no-print-directory eco_checks)
+	$(call run_part,$(SIGNOFF_RESULTS),handoff,eco_database,$(MAKE) --no-print-directory handoff)
+	@echo "Sign-off summary:"; while read -r part result; do \
+		printf '  %-28s %s\n' "$$part" "$$result"; \
+		if [ -f $(BUILD)/signoff/$$part.log ]; then tail -n 1 $(BUILD)/signoff/$$part.log | sed 's/^/    /'; fi; \
+		if [ -f $(CHECK_RESULTS)/$$part.txt ]; then awk '{ printf "    %-26s %s\n", $$1, $$2 }' $(CHECK_RESULTS)/$$part.txt; fi; \
+	done < $(SIGNOFF_RESULTS)
+	@! grep -q ' FAIL$$' $(SIGNOFF_RESULTS)
 
 floorplan_check: $(BUILD)/6_detail_place.odb
 	PLACED_DEF=$(PLACED_DEF) openroad -exit -no_init checks/floorplan.tcl
@@ -134,7 +210,9 @@ floorplan_check_test: $(BUILD)/6_detail_place.odb
 ROUTED_DEF ?= $(BUILD)/10_final.def
 CLOCK_TREE_DEF ?= $(BUILD)/7_clock_tree.def
 CLOCK_SPEF ?=
+CLOCK_PLATFORM_DIR ?= $(PLATFORM_DIR)
 CELLS_DEF ?= $(PLACED_DEF)
+BANNED_MAX ?=
 .PHONY: end_utilization_check end_utilization_check_test vt_check vt_check_test
 .PHONY: banned_cells banned_cells_test clock_check clock_check_test
 
@@ -151,13 +229,32 @@ vt_check_test: $(BUILD)/6_detail_place.odb
 	LAYOUT_DEF=$(CELLS_DEF) tests/vt_share_bad_input.sh
 
 banned_cells: $(BUILD)/6_detail_place.odb
-	LAYOUT_DEF=$(CELLS_DEF) openroad -exit -no_init checks/banned_cells.tcl
+	LAYOUT_DEF=$(CELLS_DEF) BANNED_MAX=$(BANNED_MAX) openroad -exit -no_init checks/banned_cells.tcl
 
 banned_cells_test: $(BUILD)/6_detail_place.odb
-	LAYOUT_DEF=$(CELLS_DEF) tests/banned_cells_bad_input.sh
+	LAYOUT_DEF=$(CELLS_DEF) BANNED_MAX=$(BANNED_MAX) tests/banned_cells_bad_input.sh
 
 clock_check:
-	CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) CLOCK_SPEF=$(CLOCK_SPEF) openroad -exit -no_init checks/clock_targets.tcl
+	PLATFORM_DIR=$(CLOCK_PLATFORM_DIR) CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
+		openroad -exit -no_init checks/clock_targets.tcl
 
 clock_check_test:
-	CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) tests/clock_targets_bad_input.sh
+	PLATFORM_DIR=$(CLOCK_PLATFORM_DIR) CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) tests/clock_targets_bad_input.sh
+
+# Merge of the tree's clock gate copies ahead of the equivalence proof, on broken copies of a netlist
+GATE_COPIES_NETLIST ?= $(BUILD)/10_final.v
+.PHONY: gate_copies_test
+
+gate_copies_test:
+	GATE_COPIES_NETLIST=$(GATE_COPIES_NETLIST) tests/gate_copies_bad_input.sh
+
+# Macros of a later layout against the frozen one: the same set, each of the same master, location and
+# orientation
+MACRO_DEF ?= $(ECO_BUILD)/3_route.def
+.PHONY: macro_check macro_check_test
+
+macro_check:
+	LAYOUT_DEF=$(MACRO_DEF) FROZEN_DEF=$(FROZEN_DEF) openroad -exit -no_init checks/macro_placement.tcl
+
+macro_check_test:
+	LAYOUT_DEF=$(MACRO_DEF) FROZEN_DEF=$(FROZEN_DEF) tests/macro_placement_bad_input.sh

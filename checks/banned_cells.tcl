@@ -54,8 +54,14 @@ if {![last_check_passed]} {
   finish "banned cell count"
 }
 
-# Count the banned instances by master. This is a figure at freeze, since the ECO removes them.
+# Count the banned instances by master. The frozen layout gives a figure only, while BANNED_MAX holds
+# the ECO layout to a limit, which is zero.
+set banned_limit [setting BANNED_MAX ""]
+
 run_check banned_count {
+  if {$banned_limit ne "" && (![string is integer -strict $banned_limit] || $banned_limit < 0)} {
+    error "BANNED_MAX is '$banned_limit', not a count"
+  }
   set counts {}
   set cells 0
   foreach inst [$block getInsts] {
@@ -82,6 +88,12 @@ run_check banned_count {
     incr total $count
   }
   puts [format "  banned instances: %d of %d cells (%.2f%%)" $total $cells [expr {100.0 * $total / $cells}]]
+  if {$banned_limit ne ""} {
+    puts "  limit: at most $banned_limit banned instances"
+    if {$total > $banned_limit} {
+      problem "the banned instance count of $total is above the limit of $banned_limit"
+    }
+  }
 }
 
 finish "banned cell count"
