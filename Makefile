@@ -190,7 +190,7 @@ signoff:
 	$(call run_part,$(SIGNOFF_RESULTS),eco_signoff,eco_database,signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco 2>&1 | tee $(BUILD)/signoff/eco_signoff.log && tail -n 1 $(BUILD)/signoff/eco_signoff.log | grep -q '^SIGNOFF PASS')
 	$(call run_part,$(SIGNOFF_RESULTS),final_checks,frozen_database,$(MAKE) --no-print-directory final_checks)
 	$(call run_part,$(SIGNOFF_RESULTS),eco_checks,eco_database,$(MAKE) --no-print-directory eco_checks)
-	$(call run_part,$(SIGNOFF_RESULTS),handoff,eco_database,$(MAKE) --no-print-directory handoff)
+	$(call run_part,$(SIGNOFF_RESULTS),handoff,eco_database,$(MAKE) --no-print-directory handoff handoff_bad_input)
 	@echo "Sign-off summary:"; while read -r part result; do \
 		printf '  %-28s %s\n' "$$part" "$$result"; \
 		if [ -f $(BUILD)/signoff/$$part.log ]; then tail -n 1 $(BUILD)/signoff/$$part.log | sed 's/^/    /'; fi; \
