@@ -54,6 +54,17 @@ expect_failure() {
     fi
 }
 
+# Replace one view of a new linked set with a copy cut to its first half
+cut_view() {
+    local name=$1
+    local view=$2
+    link_views "$name"
+    rm "$work/$name/$view"
+    local lines
+    lines=$(wc -l < "$views/$view")
+    head -n $((lines / 2)) "$views/$view" > "$work/$name/$view"
+}
+
 # Read the intact views back
 link_views intact
 if read_back intact && grep -q '^Read-back: PASS' "$work/intact.log" && grep -q '^GDS read-back: PASS' "$work/intact.log"; then
@@ -65,10 +76,7 @@ else
 fi
 
 # Cut the abstract in half
-link_views short_abstract
-rm "$work/short_abstract/psaltery_tte.lef"
-lines=$(wc -l < "$views/psaltery_tte.lef")
-head -n $((lines / 2)) "$views/psaltery_tte.lef" > "$work/short_abstract/psaltery_tte.lef"
+cut_view short_abstract psaltery_tte.lef
 expect_failure short_abstract '^Error: psaltery_tte\.lef'
 
 # Delete the core clock from the functional constraints
@@ -78,10 +86,7 @@ grep -v '^create_clock -name core_clk ' "$views/psaltery_tte_func.sdc" > "$work/
 expect_failure no_core_clock '^Error: psaltery_tte_func\.sdc'
 
 # Cut the typical timing model in half
-link_views short_model
-rm "$work/short_model/psaltery_tte_TT.lib"
-lines=$(wc -l < "$views/psaltery_tte_TT.lib")
-head -n $((lines / 2)) "$views/psaltery_tte_TT.lib" > "$work/short_model/psaltery_tte_TT.lib"
+cut_view short_model psaltery_tte_TT.lib
 expect_failure short_model '^Error: psaltery_tte_TT\.lib'
 
 # Delete the first cell of the netlist
@@ -103,10 +108,7 @@ rm "$work/shift_variable/psaltery_tte_shift.sdc"
 expect_failure shift_variable '^Error: psaltery_tte_shift\.sdc uses a variable'
 
 # Cut the fast corner's parasitics in half
-link_views short_parasitics
-rm "$work/short_parasitics/psaltery_tte_FF.spef"
-lines=$(wc -l < "$views/psaltery_tte_FF.spef")
-head -n $((lines / 2)) "$views/psaltery_tte_FF.spef" > "$work/short_parasitics/psaltery_tte_FF.spef"
+cut_view short_parasitics psaltery_tte_FF.spef
 expect_failure short_parasitics '^Error: psaltery_tte_FF\.spef'
 
 # Cut the GDS to its first megabyte
