@@ -20,29 +20,28 @@ original kit. The ECO database is the frozen one after the kit update,
 which bans the smallest inverters, NAND2 and NOR2 cells, the x2 buffers and
 the SLVT XOR, XNOR and full adders, and raises wire capacitance by 10% on M1
 to M3 and 6% on M4 to M7. The ECO database replaces the frozen one once it
-is signed off. Until then the frozen views let you start.
+is signed off, which run r09 did.
 
 The ECO keeps the outline, the macros and every pin. In the routed ECO
-layout of run r08 the pin section is identical to the frozen layout's,
+layout of run r09 the pin section is identical to the frozen layout's,
 shape for shape, and so are the die and the nine macro placements. Its
 scan chains have the same lengths.
 
 =================================== ===================== =======================
 Figure                              Frozen (r07)          ECO (r09)
 =================================== ===================== =======================
-Setup WNS, functional mode, SS      +87.2 ps              |eco-setup-func-ss|
-Hold WNS, functional mode, FF       +4.3 ps               |eco-hold-func-ff|
-Setup WNS, shift mode, SS           +733.6 ps             |eco-setup-shift-ss|
-Hold WNS, shift mode, FF            +4.3 ps               |eco-hold-shift-ff|
-Power at TT, workload (estimate)    87.9 mW               |eco-power-tt|
-Static IR drop, VDD                 9.74 mV (1.39%)       |eco-ir-vdd|
-Static IR drop, VSS                 8.34 mV (1.19%)       |eco-ir-vss|
-Sign-off verdict                    SIGNOFF PASS          |eco-verdict|
+Setup WNS, functional mode, SS      +87.2 ps              +22.0 ps
+Hold WNS, functional mode, FF       +4.3 ps               +2.9 ps
+Setup WNS, shift mode, SS           +733.6 ps             +753.2 ps
+Hold WNS, shift mode, FF            +4.3 ps               +2.9 ps
+Power at TT, workload (estimate)    87.9 mW               88.5 mW
+Static IR drop, VDD                 9.74 mV (1.39%)       9.75 mV (1.39%)
+Static IR drop, VSS                 8.34 mV (1.19%)       8.34 mV (1.19%)
+Sign-off verdict                    SIGNOFF PASS          SIGNOFF PASS
 =================================== ===================== =======================
 
-The ECO database is not signed off yet. The flow's own timing of the first
-ECO layout (run r08) gave +11.2 ps of setup slack at SS and +3.7 ps of hold
-slack at FF.
+The ECO figures are those of run r09 on the updated kit. The ECO took 65 ps
+of setup slack at SS, mostly by moving the walker's SLVT carry cells to LVT.
 
 Outline and macros
 ------------------
@@ -186,17 +185,16 @@ adds to the block's own, so the two levels share one limit.
 ====== ================ =============================================== ==============
 Rail   Drop (run r07)   Worst point                                     Drop (ECO)
 ====== ================ =============================================== ==============
-VDD    9.74 mV (1.39%)  ``u_delay_buffer/u_data1`` (64x256) at          |eco-ir-vdd|
+VDD    9.74 mV (1.39%)  ``u_delay_buffer/u_data1`` (64x256) at          9.75 mV (1.39%)
                         (227.8, 171.7)
-VSS    8.34 mV (1.19%)  ``u_delay_buffer/u_flags`` (64x21) at           |eco-ir-vss|
+VSS    8.34 mV (1.19%)  ``u_delay_buffer/u_flags`` (64x21) at           8.34 mV (1.19%)
                         (160.6, 98.1)
 ====== ================ =============================================== ==============
 
 If the chip holds each rail to 3% from bump to cell, its own grid may drop
 up to 11.3 mV (1.61%) on VDD and 12.7 mV (1.81%) on VSS at the block's
-straps, with the frozen block's figures. Budget with the ECO's figures once
-they are in. The specification estimates them from the frozen layout at
-1.38% on VDD and 1.34% on VSS. Both worst points lie at the delay buffer's
+straps, with the frozen block's figures, and the ECO's figures leave the
+same. Both worst points lie at the delay buffer's
 macros in the eastern half, so give the straps there your densest feed.
 
 Clocks
@@ -217,8 +215,8 @@ Clock        Pin    Period          Uncertainty    Mean arrival at registers,
 ============ ====== =============== ============== ===========================
 
 The mean arrivals are the block's insertion delays, from its clock pins to
-its registers. They change with the ECO to |eco-core-clk-arrival| for
-``core_clk`` and |eco-reg-clk-arrival| for ``reg_clk``. Balance the chip's
+its registers. In the ECO database (run r09) they are 259.7 / 199.7 /
+167.7 ps for ``core_clk`` and 77.1 / 56.6 / 46.0 ps for ``reg_clk``. Balance the chip's
 registers that face the block's ports against them, since the port budgets
 below count from these arrivals.
 
@@ -435,19 +433,10 @@ What was run
 
 The frozen block passed a whole sign-off run (run r07) in both modes at SS,
 TT and FF, on the layout whose views are handed off. Its DRC deck ran on
-100 of the die's 500 windows. The ECO database has been built (run r08) but
-not signed off, and its figures above wait for run r09. The views have not
-been timed in a chip. The figures on this page come from the sign-off
-report of run r07, the routed layouts of runs r07 and r08, and a trace of
-the scan chains through both routed netlists.
-
-.. |eco-setup-func-ss| replace:: pending (r09)
-.. |eco-hold-func-ff| replace:: pending (r09)
-.. |eco-setup-shift-ss| replace:: pending (r09)
-.. |eco-hold-shift-ff| replace:: pending (r09)
-.. |eco-power-tt| replace:: pending (r09)
-.. |eco-ir-vdd| replace:: pending (r09)
-.. |eco-ir-vss| replace:: pending (r09)
-.. |eco-verdict| replace:: pending (r09)
-.. |eco-core-clk-arrival| replace:: pending (r09)
-.. |eco-reg-clk-arrival| replace:: pending (r09)
+100 of the die's 500 windows. The ECO database passed its whole sign-off run
+on the updated kit (run r09), with the same DRC sampling. The views of both
+were written and read back by ``make handoff``, which times both modes at
+each corner on them. The views have not been timed in a chip. The figures
+on this page come from the sign-off reports of runs r07 and r09, the routed
+layouts of both, and a trace of the scan chains through both routed
+netlists.

@@ -15,3 +15,19 @@ psaltery_tte,setup_slack_ns,0.087167
 psaltery_tte,synth_cells,52840
 psaltery_tte,timed_endpoints,92717
 psaltery_tte,wire_length_um,879309
+psaltery_tte_eco,bench_accepted_beats_per_kcycle,1000
+psaltery_tte_eco,bench_first_beat_latency_cycles,25
+psaltery_tte_eco,bench_recovery_worst_beats_per_kcycle,1000
+psaltery_tte_eco,cell_area_um2,13053.5
+psaltery_tte_eco,core_area_um2,47128.9
+psaltery_tte_eco,die_area_um2,48294.8
+psaltery_tte_eco,excepted_endpoints,340
+psaltery_tte_eco,exceptions,12
+psaltery_tte_eco,hold_slack_ns,0.002946
+psaltery_tte_eco,max_delays_ns,0.941
+psaltery_tte_eco,period_ns,0.941
+psaltery_tte_eco,power_mw,88.5036
+psaltery_tte_eco,setup_slack_ns,0.021957
+psaltery_tte_eco,synth_cells,52840
+psaltery_tte_eco,timed_endpoints,92717
+psaltery_tte_eco,wire_length_um,880331
