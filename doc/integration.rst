@@ -434,7 +434,9 @@ What was run
 The frozen block passed a whole sign-off run (run r07) in both modes at SS,
 TT and FF, on the layout whose views are handed off. Its DRC deck ran on
 100 of the die's 500 windows. The ECO database passed its whole sign-off run
-on the updated kit (run r09), with the same DRC sampling. The views of both
+on the updated kit (run r09), with the same DRC sampling. Release 1.0
+(run r10) rebuilt both databases from a clean checkout and passed both
+sign-off runs at the release bars with the same figures. The views of both
 were written and read back by ``make handoff``, which times both modes at
 each corner on them. The views have not been timed in a chip. The figures
 on this page come from the sign-off reports of runs r07 and r09, the routed

@@ -163,7 +163,7 @@ Notes
   and the tree now runs down to them. The macros' part is unchanged.
 - The project's own checks on the final layout passed but for the proof
   above: end utilization 50.01%, the clock check (skew 35.1 ps, insertion
-  278.5 ps, macros 33.8 to 48.2 ps ahead), SLVT share 7.01%, the banned cell
+  278.5 ps, macros 33.8 to 48.3 ps ahead), SLVT share 7.01%, the banned cell
   count (9,977) and the scan shift through the final netlist (16 chains,
   21,286 flops).
 - The DRC deck ran on a sample of 100 windows of 500.
