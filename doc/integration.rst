@@ -399,7 +399,11 @@ capacitance.
        alone. Each port delay counts from the clock pin of one register near
        the mean arrival, named by ``-reference_pin``.
 
-The timing models cover the functional mode only. Time the shift mode, or
+The timing models leave out the path exceptions that end at named pins,
+the bounds on the reset wires and the register crossing, so an arc there may
+be tighter than the block's own timing. The register crossing lies inside
+the block, and the resets are asynchronous at the ports, so the chip needs
+neither arc. The timing models cover the functional mode only. Time the shift mode, or
 the block flat in the chip, with the netlist, the parasitics and the
 constraint file of the mode.
 
