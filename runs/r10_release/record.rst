@@ -1,18 +1,28 @@
 r10: release 1.0, both databases from a clean checkout
 ======================================================
 
-Release 1.0 is commit a050010, tagged ``v1.0``. In a new clone of that
-commit, with ``build`` linked to an empty folder,
+Release 1.0 is commit a050010. In a new clone of that commit, with
+``build`` linked to an empty folder,
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=12`` rebuilt the frozen
 database from the RTL to GDS (8 minutes at the default 4 threads) and the ECO
 database on the kit update's copy (9 minutes at the pinned 4 threads), ran
 the sign-off command with its release bars on each, one after the other,
 then the project's checks on both layouts and the hand-off views.
 
-The rebuilt layouts equal those of runs r07 and r09 byte for byte: the final
-DEF and netlist of the frozen block, and the ECO's routed DEF and netlist,
-have the same SHA-256 digests. The GDS files differ only in the time stamps
-that the merge writes.
+The rebuilt layouts equal those of runs r07 and r09 byte for byte. The final
+DEF and netlist of the frozen block and the ECO's routed DEF and netlist have
+the same SHA-256 digests in those runs and in this rebuild, and a later build
+can be compared against the digests below. The GDS files differ only in the
+time stamps that the merge writes.
+
+======================= ========================== ====================================================================
+Database                File                       SHA-256
+======================= ========================== ====================================================================
+Frozen, final DEF       ``build/10_final.def``     ``51cf21c93b7cd3530e4b3d548d3ce04b6aea74238a0cc1ff4132c1217699fda4``
+Frozen, final netlist   ``build/10_final.v``       ``067c6947ce86ed73cfee0fda9f6e5dd57002e470dd32bae42723f76dbdccdca6``
+ECO, routed DEF         ``build/eco/3_route.def``  ``e09108797c9516ddf838f102b029e67f738f3c179579349631d8c2d205e4c758``
+ECO, routed netlist     ``build/eco/3_route.v``    ``a94c0a139604346a1007bab98ecd325fe243c477247b607706abaf28e2589d2c``
+======================= ========================== ====================================================================
 
 Sign-off
 --------
