@@ -4,14 +4,47 @@ DESIGN := psaltery_tte
 HEADER_BYTES ?=
 THREADS ?= 4
 RTL ?= $(sort $(wildcard rtl/*.v))
+
+# Speed grade. By default the build is release 1.0: core_clk at 941 ps on the installed kit, in build/, with the
+# kit update's ECO on top. GRADE=fast builds the 1.2 GHz grade in a folder of its own: core_clk at 833 ps on
+# the kit update's copy from synthesis on. The period, the kit and the folder can also be given one by one.
+GRADE ?=
+ifeq ($(GRADE),)
 BUILD := build
+CORE_PERIOD := 941
+KIT := installed
+else ifeq ($(GRADE),fast)
+BUILD := build/fast
+CORE_PERIOD := 833
+KIT := update
+else
+$(error GRADE is empty for release 1.0 or fast for the 1.2 GHz grade, not "$(GRADE)")
+endif
 export BUILD
+# The constraints take core_clk's period, and the crossing bounds with it, from CORE_PERIOD
+export CORE_PERIOD
 comma := ,
 space := $(subst ,, )
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export FLOW_HOME ?= /opt/orfs/flow
-export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+INSTALLED_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# The kit: the installed one, or the kit update's copy, which the kit_update rule builds in the build folder
+KIT_UPDATE := $(BUILD)/kit_update
+KIT_UPDATE_FILES := $(KIT_UPDATE)/changes.txt $(KIT_UPDATE)/setRC.tcl $(KIT_UPDATE)/rcx_patterns.rules
+ifeq ($(KIT),installed)
+export PLATFORM_DIR := $(INSTALLED_PLATFORM_DIR)
+KIT_FILES :=
+else ifeq ($(KIT),update)
+export PLATFORM_DIR := $(abspath $(KIT_UPDATE))
+KIT_FILES := $(KIT_UPDATE_FILES)
+else
+$(error KIT is installed or update, not "$(KIT)")
+endif
+
+# What a stage's stamp holds beside its inputs: nothing for release 1.0, else the period and the kit
+GRADE_STAMP := $(if $(filter-out 941,$(CORE_PERIOD))$(filter-out installed,$(KIT)), period $(CORE_PERIOD) kit $(KIT))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap global_place scan_chains detail_place clock_tree global_route detail_route final gds picture final_picture cell_census equivalence clean FORCE

@@ -1,7 +1,9 @@
 # Functional mode constraints
 
-# Clocks
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# Clocks. core_clk runs at 941 ps in release 1.0 and at 833 ps in the 1.2 GHz grade, whose build and
+# sign-off give the period as CORE_PERIOD.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 941}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -46,7 +48,7 @@ set_output_delay {*}$reg_outside -max 5000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
 # Scan ports: chains 0 to 14 and the enable on core_clk, chain 15 on reg_clk
-set scan_delay [expr {0.4 * 941}]
+set scan_delay [expr {0.4 * $core_period}]
 set core_scan_inputs [get_ports scan_en]
 set core_scan_outputs {}
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
