@@ -1,13 +1,11 @@
 # Kit update ECO on the frozen layout: rules that run the layout tool on the eco/ scripts
 
 ECO_BUILD := $(BUILD)/eco
-KIT_UPDATE := $(BUILD)/kit_update
 ECO_GDS := $(ECO_BUILD)/$(DESIGN)_eco.gds
 
 # The router's result depends on the thread count, so the ECO stages run at this count whatever THREADS is
 ECO_THREADS := 4
 
-KIT_UPDATE_FILES := $(KIT_UPDATE)/changes.txt $(KIT_UPDATE)/setRC.tcl $(KIT_UPDATE)/rcx_patterns.rules
 ECO_SHARED := eco/common.tcl eco/banned_families.tcl eco/banned_cells.txt flow/settings.tcl flow/figures.tcl $(CHECKED_CONSTRAINTS)
 
 .PHONY: eco kit_update eco_swap eco_repair eco_route eco_gds
@@ -21,11 +19,11 @@ eco_gds: $(ECO_GDS)
 
 # Copy the installed kit with the update applied
 $(BUILD)/stamps/kit_update: FORCE
-	$(call stamp,eco/kit_update.py eco/banned_cells.txt,$(PLATFORM_DIR))
+	$(call stamp,eco/kit_update.py eco/banned_cells.txt,$(INSTALLED_PLATFORM_DIR))
 
 $(KIT_UPDATE)/changes.txt: $(BUILD)/stamps/kit_update
 	@echo "Building the kit update copy"
-	python3 eco/kit_update.py $(KIT_UPDATE)
+	python3 eco/kit_update.py --platform $(INSTALLED_PLATFORM_DIR) $(KIT_UPDATE)
 
 $(KIT_UPDATE)/setRC.tcl $(KIT_UPDATE)/rcx_patterns.rules: $(KIT_UPDATE)/changes.txt ;
 

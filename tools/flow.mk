@@ -8,8 +8,8 @@ LIBRARY_DIR := $(PLATFORM_DIR)/lib/NLDM
 MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_64x21
 
 # Synthesis
-$(BUILD)/stamps/synth: FORCE
-	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc constraints/crossings.sdc,$(GATESYN_VERSION) $(HEADER_BYTES) $(RTL))
+$(BUILD)/stamps/synth: $(KIT_FILES) FORCE
+	$(call stamp,$(RTL) tools/synth.tcl constraints/func.sdc constraints/crossings.sdc $(KIT_FILES),$(GATESYN_VERSION) $(HEADER_BYTES) $(RTL)$(GRADE_STAMP))
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/1_synth $(BUILD)/logs
@@ -21,7 +21,7 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 # Layout stages, each from the database of the one before
 define layout_stage
 $(BUILD)/stamps/$(1): $(3) FORCE
-	$$(call stamp,$(3) flow/$(2).tcl flow/settings.tcl $(4),$(LAYPNR_VERSION))
+	$$(call stamp,$(3) flow/$(2).tcl flow/settings.tcl $(4) $(KIT_FILES),$(LAYPNR_VERSION)$(GRADE_STAMP))
 
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
