@@ -163,3 +163,12 @@ tools_present:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@echo "tools present: gatesyn, laypnr, eqcheck, poppy"
+
+# Worst setup paths by unit on a placed or later database, without parasitics from extraction
+UNIT_PATHS_STAGE ?= 6_detail_place
+.PHONY: unit_paths
+
+unit_paths: $(BUILD)/$(UNIT_PATHS_STAGE).odb
+	UNIT_PATHS_STAGE=$(UNIT_PATHS_STAGE) $(LAYPNR) -log $(BUILD)/logs/unit_paths_$(UNIT_PATHS_STAGE).log flow/unit_paths.tcl > /dev/null \
+		|| { tail -20 $(BUILD)/logs/unit_paths_$(UNIT_PATHS_STAGE).log; exit 1; }
+	sed -n '/^Worst setup slack by unit/,$$p' $(BUILD)/logs/unit_paths_$(UNIT_PATHS_STAGE).log
