@@ -5,6 +5,10 @@ HEADER_BYTES ?=
 THREADS ?= 4
 RTL ?= $(sort $(wildcard rtl/*.v))
 
+# Folders of the grade and of release 1.0's ECO layout, whose footprint the grade keeps
+FAST_BUILD := build/fast
+RELEASE_ECO_DEF := build/eco/3_route.def
+
 # Speed grade. By default the build is release 1.0: core_clk at 941 ps on the installed kit, in build/, with the
 # kit update's ECO on top. GRADE=fast builds the 1.2 GHz grade in a folder of its own: core_clk at 833 ps on
 # the kit update's copy from synthesis on. The period, the kit and the folder can also be given one by one.
@@ -14,7 +18,7 @@ BUILD := build
 CORE_PERIOD := 941
 KIT := installed
 else ifeq ($(GRADE),fast)
-BUILD := build/fast
+BUILD := $(FAST_BUILD)
 CORE_PERIOD := 833
 KIT := update
 else
@@ -23,6 +27,7 @@ endif
 export BUILD
 # The constraints take core_clk's period, and the crossing bounds with it, from CORE_PERIOD
 export CORE_PERIOD
+
 comma := ,
 space := $(subst ,, )
 SHELL := /bin/bash
@@ -115,8 +120,9 @@ clean:
 # Checks
 # 'make check' is the test command that CI runs: the sign-off command's function checks with mutants, the
 # flow through placement with its equivalence proof, the early sign-off run on the placed layout, and the
-# project's own floorplan and scan check with its bad-input test.
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# project's own floorplan and scan check with its bad-input test. For the 1.2 GHz grade it runs the bench at
+# the grade's clock, the flow through placement, the early sign-off run and the floorplan check.
+SIGNOFF_CONFIG := signoff/$(DESIGN)$(if $(GRADE),_$(GRADE)).toml
 SIGNOFF_CORES ?= 8
 PLACED_DEF := $(BUILD)/6_detail_place.def
 .PHONY: check function early floorplan_check floorplan_check_test signoff
@@ -124,8 +130,10 @@ PLACED_DEF := $(BUILD)/6_detail_place.def
 check:
 	tests/check.sh
 
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 early: $(BUILD)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
@@ -175,54 +183,77 @@ final_checks: $(BUILD)/10_final.v $(BUILD)/10_final.def $(BUILD)/10_final.spef
 	$(call run_part,$(FINAL_RESULTS),gate_copies_bad_input,,$(MAKE) --no-print-directory gate_copies_test GATE_COPIES_NETLIST=$(BUILD)/10_final.v)
 	$(call end_parts,$(FINAL_RESULTS),Checks of the final layout)
 
-# The project's checks on the ECO layout, each followed by its bad-input test on the same inputs. The
-# ECO layout may hold no banned cell, its macros must stand as in the frozen layout, and its clock tree
-# is timed with the kit update's Liberty.
+# The project's checks on a layout that may hold no banned cell and whose macros must stand as in an earlier
+# layout, each followed by its bad-input test on the same inputs. The arguments are the results list, the
+# DEF, the netlist, the SPEF, the earlier layout's DEF, the kit folder whose Liberty times the clock tree,
+# the folder for simulations and the make command that runs each part.
+define layout_checks
+	$(call start_parts,$(1))
+	$(call run_part,$(1),banned_cells,,$(8) banned_cells CELLS_DEF=$(2) BANNED_MAX=0)
+	$(call run_part,$(1),banned_cells_bad_input,,$(8) banned_cells_test CELLS_DEF=$(2) BANNED_MAX=0)
+	$(call run_part,$(1),macro_placement,,$(8) macro_check MACRO_DEF=$(2) FROZEN_DEF=$(5))
+	$(call run_part,$(1),macro_placement_bad_input,,$(8) macro_check_test MACRO_DEF=$(2) FROZEN_DEF=$(5))
+	$(call run_part,$(1),vt_share,,$(8) vt_check CELLS_DEF=$(2))
+	$(call run_part,$(1),vt_share_bad_input,,$(8) vt_check_test CELLS_DEF=$(2))
+	$(call run_part,$(1),end_utilization,,$(8) end_utilization_check ROUTED_DEF=$(2))
+	$(call run_part,$(1),end_utilization_bad_input,,$(8) end_utilization_check_test ROUTED_DEF=$(2))
+	$(call run_part,$(1),clock_targets,,$(8) clock_check CLOCK_TREE_DEF=$(2) CLOCK_SPEF=$(4) CLOCK_PLATFORM_DIR=$(6))
+	$(call run_part,$(1),clock_targets_bad_input,,$(8) clock_check_test CLOCK_TREE_DEF=$(2) CLOCK_SPEF=$(4) CLOCK_PLATFORM_DIR=$(6))
+	$(call run_part,$(1),scan_shift,,$(8) scan_shift SCAN_NETLIST=$(3) SCAN_REFERENCE=$(3) SIM_BUILD=$(7))
+	$(call run_part,$(1),scan_shift_broken,,$(8) scan_shift_broken SCAN_NETLIST=$(3) SIM_BUILD=$(7))
+	$(call run_part,$(1),equivalence,,$(8) equivalence EQUIVALENCE_NETLIST=$(3))
+	$(call run_part,$(1),gate_copies_bad_input,,$(8) gate_copies_test GATE_COPIES_NETLIST=$(3))
+endef
+
+# The ECO layout, held to the frozen layout's macros, with its clock tree timed with the kit update's Liberty
 ECO_DEF := $(ECO_BUILD)/3_route.def
 ECO_NETLIST := $(ECO_BUILD)/3_route.v
 ECO_SPEF := $(ECO_BUILD)/3_route.spef
 FROZEN_DEF := $(BUILD)/10_final.def
 ECO_RESULTS := $(CHECK_RESULTS)/eco_checks.txt
-ECO_SIM_BUILD := $(ECO_BUILD)/simchecks
-ECO_CELLS := CELLS_DEF=$(ECO_DEF) BANNED_MAX=0
-ECO_CLOCKS := CLOCK_TREE_DEF=$(ECO_DEF) CLOCK_SPEF=$(ECO_SPEF) CLOCK_PLATFORM_DIR=$(abspath $(KIT_UPDATE))
 .PHONY: eco_checks
 
 eco_checks: $(ECO_NETLIST) $(ECO_DEF) $(ECO_SPEF) $(FROZEN_DEF) $(KIT_UPDATE)/changes.txt
-	$(call start_parts,$(ECO_RESULTS))
-	$(call run_part,$(ECO_RESULTS),banned_cells,,$(MAKE) --no-print-directory banned_cells $(ECO_CELLS))
-	$(call run_part,$(ECO_RESULTS),banned_cells_bad_input,,$(MAKE) --no-print-directory banned_cells_test $(ECO_CELLS))
-	$(call run_part,$(ECO_RESULTS),macro_placement,,$(MAKE) --no-print-directory macro_check MACRO_DEF=$(ECO_DEF))
-	$(call run_part,$(ECO_RESULTS),macro_placement_bad_input,,$(MAKE) --no-print-directory macro_check_test MACRO_DEF=$(ECO_DEF))
-	$(call run_part,$(ECO_RESULTS),vt_share,,$(MAKE) --no-print-directory vt_check CELLS_DEF=$(ECO_DEF))
-	$(call run_part,$(ECO_RESULTS),vt_share_bad_input,,$(MAKE) --no-print-directory vt_check_test CELLS_DEF=$(ECO_DEF))
-	$(call run_part,$(ECO_RESULTS),end_utilization,,$(MAKE) --no-print-directory end_utilization_check ROUTED_DEF=$(ECO_DEF))
-	$(call run_part,$(ECO_RESULTS),end_utilization_bad_input,,$(MAKE) --no-print-directory end_utilization_check_test ROUTED_DEF=$(ECO_DEF))
-	$(call run_part,$(ECO_RESULTS),clock_targets,,$(MAKE) --no-print-directory clock_check $(ECO_CLOCKS))
-	$(call run_part,$(ECO_RESULTS),clock_targets_bad_input,,$(MAKE) --no-print-directory clock_check_test $(ECO_CLOCKS))
-	$(call run_part,$(ECO_RESULTS),scan_shift,,$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(ECO_NETLIST) SCAN_REFERENCE=$(ECO_NETLIST) SIM_BUILD=$(ECO_SIM_BUILD))
-	$(call run_part,$(ECO_RESULTS),scan_shift_broken,,$(MAKE) --no-print-directory scan_shift_broken SCAN_NETLIST=$(ECO_NETLIST) SIM_BUILD=$(ECO_SIM_BUILD))
-	$(call run_part,$(ECO_RESULTS),equivalence,,$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_NETLIST))
-	$(call run_part,$(ECO_RESULTS),gate_copies_bad_input,,$(MAKE) --no-print-directory gate_copies_test GATE_COPIES_NETLIST=$(ECO_NETLIST))
+	$(call layout_checks,$(ECO_RESULTS),$(ECO_DEF),$(ECO_NETLIST),$(ECO_SPEF),$(FROZEN_DEF),$(abspath $(KIT_UPDATE)),$(ECO_BUILD)/simchecks,$(MAKE) --no-print-directory)
 	$(call end_parts,$(ECO_RESULTS),Checks of the ECO layout)
 
-# Build both databases to GDS, run the sign-off command and the project's checks on each and write the hand-off
-# views, outside CI.
+# The grade's final layout, held to the macros of release 1.0's ECO layout, and the four-state start-up of
+# its RTL. Its parts run in the grade's own build.
+FAST_RESULTS := $(CHECK_RESULTS)/fast_checks.txt
+FAST_MAKE := $(MAKE) --no-print-directory GRADE=fast
+.PHONY: fast_gds fast_checks
+
+fast_gds:
+	$(FAST_MAKE) gds
+
+fast_checks:
+	$(call layout_checks,$(FAST_RESULTS),$(FAST_BUILD)/10_final.def,$(FAST_BUILD)/10_final.v,$(FAST_BUILD)/10_final.spef,$(RELEASE_ECO_DEF),$(abspath $(FAST_BUILD)/kit_update),$(FAST_BUILD)/simchecks,$(FAST_MAKE))
+	$(call run_part,$(FAST_RESULTS),four_state,,$(FAST_MAKE) four_state)
+	$(call run_part,$(FAST_RESULTS),four_state_bad_input,,$(FAST_MAKE) four_state_bad_input)
+	$(call end_parts,$(FAST_RESULTS),Checks of the 1.2 GHz grade's layout)
+
+# Build the three databases to GDS (release 1.0's frozen block and ECO, and the 1.2 GHz grade), run the
+# sign-off command and the project's checks on each and write the hand-off views, outside CI.
 # A part runs even when an earlier one failed, unless its database did not build. The sign-off runs go one
 # after the other, because each needs about 36 GB at its peak, and only SIGNOFF PASS counts as a pass.
-# SIGNOFF_FLAGS adds options to both runs (such as --release).
+# SIGNOFF_FLAGS adds options to every run (such as --release).
+FAST_CONFIG := signoff/$(DESIGN)_fast.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_RESULTS := $(BUILD)/signoff/results.txt
 
 signoff:
 	$(call start_parts,$(SIGNOFF_RESULTS))
-	@rm -f $(FINAL_RESULTS) $(ECO_RESULTS) $(BUILD)/signoff/frozen_signoff.log $(BUILD)/signoff/eco_signoff.log
+	@rm -f $(FINAL_RESULTS) $(ECO_RESULTS) $(FAST_RESULTS) $(BUILD)/signoff/*_signoff.log
 	$(call run_part,$(SIGNOFF_RESULTS),frozen_database,,$(MAKE) --no-print-directory gds)
 	$(call run_part,$(SIGNOFF_RESULTS),eco_database,,$(MAKE) --no-print-directory eco)
+	$(call run_part,$(SIGNOFF_RESULTS),fast_database,,$(MAKE) --no-print-directory fast_gds)
+	$(call run_part,$(SIGNOFF_RESULTS),digests,eco_database,sha256sum --strict -c runs/r10_release/digests.sha256)
 	$(call run_part,$(SIGNOFF_RESULTS),frozen_signoff,frozen_database,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) 2>&1 | tee $(BUILD)/signoff/frozen_signoff.log && tail -n 1 $(BUILD)/signoff/frozen_signoff.log | grep -q '^SIGNOFF PASS')
 	$(call run_part,$(SIGNOFF_RESULTS),eco_signoff,eco_database,signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco 2>&1 | tee $(BUILD)/signoff/eco_signoff.log && tail -n 1 $(BUILD)/signoff/eco_signoff.log | grep -q '^SIGNOFF PASS')
+	$(call run_part,$(SIGNOFF_RESULTS),fast_signoff,fast_database,signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_fast 2>&1 | tee $(BUILD)/signoff/fast_signoff.log && tail -n 1 $(BUILD)/signoff/fast_signoff.log | grep -q '^SIGNOFF PASS')
 	$(call run_part,$(SIGNOFF_RESULTS),final_checks,frozen_database,$(MAKE) --no-print-directory final_checks)
 	$(call run_part,$(SIGNOFF_RESULTS),eco_checks,eco_database,$(MAKE) --no-print-directory eco_checks)
+	$(call run_part,$(SIGNOFF_RESULTS),fast_checks,fast_database,$(MAKE) --no-print-directory fast_checks)
 	$(call run_part,$(SIGNOFF_RESULTS),handoff,eco_database,$(MAKE) --no-print-directory handoff handoff_bad_input)
 	@echo "Sign-off summary:"; while read -r part result; do \
 		printf '  %-28s %s\n' "$$part" "$$result"; \

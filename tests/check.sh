@@ -45,6 +45,10 @@ run_step vt_share_bad_input vt_check_test
 run_step banned_cells banned_cells
 run_step banned_cells_bad_input banned_cells_test
 run_step early early
+run_step fast_bench GRADE=fast function FUNCTION_CHECKS=lock,design,bench
+run_step fast_layout GRADE=fast detail_place
+run_step fast_floorplan GRADE=fast floorplan_check
+run_step fast_early GRADE=fast early
 
 # Collect the function checks
 if wait "$function_job"; then
