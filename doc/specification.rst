@@ -894,3 +894,152 @@ ee2bd58 when the throughput test with terminated traffic failed on it
 report, a review or a failing test, given in its commit message and in the
 record of the run that shows it. CI runs the coverage check with the bench
 from the first freeze on.
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade is the same block with ``core_clk`` at 833 ps (1.2 GHz).
+Its level is ``psaltery_tte_fast``. It keeps the top module
+``psaltery_tte``, its ports and port prefixes (``mac_``, ``cls_``, ``reg_``,
+``scan_``), the clocks ``core_clk`` and ``reg_clk`` and the modes ``func``
+and ``shift``. The grade is built on the updated kit from synthesis on, so
+the banned cells are ``dont_use`` in every step and the raised wire
+capacitance is in every estimate and extraction (see Kit update). No layout
+of the grade may hold a banned instance.
+
+You build the grade with ``make fast_gds``, which runs the flow with
+``GRADE=fast``. That sets ``CORE_PERIOD=833`` (the period of ``core_clk``
+and the crossing bounds in the constraints) and ``KIT=update``, and builds
+in ``build/fast``. ``make`` without ``GRADE`` still builds release 1.0.
+
+Clock period
+~~~~~~~~~~~~
+
+On the wire a packet takes 20 bytes more than its length (preamble and
+inter-packet gap), and in the block a whole number of 64-byte beats. Line
+rate at 400 Gb/s needs 400e9 / (8 x wire bytes) x beats beats per second.
+
+============== ===== ========== ================ ==============
+Packet length  Beats Wire bytes Beats per second Period at most
+============== ===== ========== ================ ==============
+64 bytes       1     84         0.595 G          1,680 ps
+65 bytes       2     85         1.176 G          850 ps
+75 bytes       2     95         1.053 G          950 ps
+============== ===== ========== ================ ==============
+
+Release 1.0 at 941 ps covers 64 bytes and every length from 75 bytes on (74
+bytes would need 940 ps). The 65-byte packet is the worst case, because each
+further beat brings 64 more bytes of wire time (129 bytes need 1.007 G beats
+per second). Line rate at every length needs a period of at most 850 ps, and
+833 ps keeps 2% on that.
+
+Port budgets
+~~~~~~~~~~~~
+
+The stream ports keep release 1.0's outside delays, since the MAC and the
+classifier do not get faster with the block (design review, S2). The whole
+108 ps that the period loses comes out of the block's own share, given here
+as the period less the outside delay and the 28 ps setup uncertainty. The
+flop's setup time and the 5% OCV come off that share too.
+
+===================== ============================ ============= ============== ==============
+Interface             Ports                        Outside delay Inside, 941 ps Inside, 833 ps
+===================== ============================ ============= ============== ==============
+MAC stream            ``mac_`` in, ``mac_tready``  380 ps        533 ps         425 ps
+Classifier stream     ``cls_`` out, ``cls_tready`` 425 ps        488 ps         380 ps
+Scan on ``core_clk``  ``scan_en``, chains 0 to 14  40% of period 536.6 ps       471.8 ps
+Register port         ``reg_``                     5 ns          4,972 ps       4,972 ps
+===================== ============================ ============= ============== ==============
+
+Chain 15 and every port in shift mode keep 40% of 10 ns, and both clocks
+run at 10 ns in shift mode as before. Uncertainty stays at 28 ps for setup
+and 8 ps for hold, and OCV at 5%, with 10% on the typical-only macros. Every
+crossing and reset wire is bounded by one ``core_clk`` period, 833 ps, in
+both modes (``set_max_delay``).
+
+Footprint and power
+~~~~~~~~~~~~~~~~~~~
+
+The grade takes release 1.0's place on the chip. It keeps the outline of
+245.700 by 196.560 um (48,294.8 um², against a goal of 48,290 to
+48,300 um²), the pin positions and pin order, the macro places and
+orientations of Macros and the grid of Power grid. Its cells must fit the
+utilization bounds of Outline (the trial placement, run r11, fills 48%).
+The grade's sign-off configuration holds outline, pins and pin order to
+release 1.0's ECO layout in its ``[frozen]`` table, and the project's macro
+check holds the nine macros to the same layout (design review, S3).
+
+The specified macro powers for IR scale with the clock, by 941 / 833 =
+1.130, rounded up to the next 0.1 mW.
+
+=================== =========== ======== ============= =========
+Macro               Release 1.0 Scaled   1.2 GHz grade Instances
+=================== =========== ======== ============= =========
+fakeram_256x128     6.0 mW      6.78 mW  6.8 mW        2
+fakeram_256x64      3.5 mW      3.95 mW  4.0 mW        2
+fakeram7_64x256     5.0 mW      5.65 mW  5.7 mW        4
+fakeram7_64x21      0.5 mW      0.56 mW  0.6 mW        1
+Total               39.5 mW     44.6 mW  45.0 mW       9
+=================== =========== ======== ============= =========
+
+Sign-off adds each macro's Liberty power at the grade's clock (1.345 pJ per
+edge is 3.23 mW at 1.2 GHz). The grade's design description
+(``design_fast.json``) gives ``core_clk`` 0.833 ns as period and target, so
+the bench's sustained workload, and with it the activity for power and IR,
+runs at 1.2 GHz (design review, S4). No part of the load rises by more than
+20% (the 64x21's 0.5 to 0.6 mW), and run r09's drop raised by 20% is
+11.7 mV (1.67%) on VDD and 10.0 mV (1.43%) on VSS, against 3%. The grade's
+sign-off run replaces this estimate.
+
+Cycle budget and RTL
+~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the budget of Units and cycle budget: one beat per cycle,
+and a latency of 25 of 27 cycles. The walker keeps two cycles per level,
+because a third cycle at each of its six levels would give 25 + 6 = 31
+cycles (design review, S1). Its paths are shortened within the two cycles
+instead, for example by computing each entry's header length and next
+offset beside the match and selecting afterwards, so that the adder no
+longer follows the match. A register stage may go only into a unit outside
+the walker whose path needs it, and it takes one of the two spare cycles.
+Any RTL change for the grade sits behind a parameter whose default is the
+released RTL, so that release 1.0's two databases still rebuild unchanged.
+Its reason comes from a placed timing report, given as in RTL freeze. A
+change that adds a stage updates this section and is reviewed again.
+
+Timing
+~~~~~~
+
+=========================================== ======================= =============
+Layout, kit, period                         Worst setup slack at SS Period needed
+=========================================== ======================= =============
+Release 1.0, original kit, 941 ps (r07)     +87.2 ps                about 854 ps
+Release 1.0 ECO, updated kit, 941 ps (r09)  +22.0 ps                about 919 ps
+Released RTL, updated kit, 833 ps (r11)     -14.7 ps, TNS -48.4 ps  about 848 ps
+=========================================== ======================= =============
+
+The worst path of runs r07 and r09 lies in walker level 2. The update bans
+that path's SLVT full adders, so a larger SLVT share cannot win back the
+time that the ECO lost on it. Run r11 placed the released RTL with ideal clocks at SS,
+with 28 ps of uncertainty, 5% OCV, the scan flops and the clock gates. It
+has 3.42% SLVT among 59,851 placed cells and no banned instance. Its figures
+are placement estimates, not sign-off.
+
+============================= ========= ===================================================================
+Unit (run r11)                Slack     Worst path
+============================= ========= ===================================================================
+walker level 1, extract stage -14.7 ps  level 0's next-field position through level 1's field extract and match
+capture                       -7.0 ps   ``mac_tvalid`` into the packets-in-flight count
+realigner                     +176.5 ps ``cls_tready`` into ``cls_tlast``
+============================= ========= ===================================================================
+
+The clock tree keeps the targets of Clock plan: skew at most 40 ps,
+insertion at most 300 ps and the macro clock pins 30 to 50 ps ahead. Port
+registers stay within 30 ps of the mean, inside the 41.7 ps (5% of 833 ps)
+that sign-off allows. SLVT may take at most 25% of the cells.
+
+Release 1.0's gate copies (run r07) cost 7.1 mW of clock power and saved
+about 4,200 hold buffers against run r05. At 1.2 GHz that clock power rises
+by 13%, to 8.0 mW. The grade chooses its gate clusters with clock power and
+hold repair both in view, and its run record gives the clock power, the
+number of gates with their copies and the number of hold buffers.
