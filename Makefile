@@ -48,8 +48,14 @@ else
 $(error KIT is installed or update, not "$(KIT)")
 endif
 
-# What a stage's stamp holds beside its inputs: nothing for release 1.0, else the period and the kit
+# Registers for each clock gate copy at most, 24 by default
+GATE_CLUSTER_LIMIT ?= 24
+export GATE_CLUSTER_LIMIT
+
+# What a stage's stamp holds beside its inputs: nothing for release 1.0, else the period and the kit, and for
+# the clock tree stage the cluster size where it is not the default
 GRADE_STAMP := $(if $(filter-out 941,$(CORE_PERIOD))$(filter-out installed,$(KIT)), period $(CORE_PERIOD) kit $(KIT))
+CLUSTER_STAMP := $(if $(filter-out 24,$(GATE_CLUSTER_LIMIT)), gate clusters $(GATE_CLUSTER_LIMIT))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap global_place scan_chains detail_place clock_tree global_route detail_route final gds picture final_picture cell_census equivalence clean FORCE

@@ -62,8 +62,8 @@ proc divide {x0 x1 y0 y1 members} {
 # One division of the core serves all gates, so that copies whose registers lie side by side stand side
 # by side too. The tree builder drives up to about 24 registers from a gate without buffers, so copies of
 # that size have alike delays, neighbouring copies mostly share a leaf, and only the gate lies below the
-# common path of two neighbouring registers.
-set cluster_limit 24
+# common path of two neighbouring registers. GATE_CLUSTER_LIMIT gives another size.
+set cluster_limit [expr {[info exists ::env(GATE_CLUSTER_LIMIT)] ? $::env(GATE_CLUSTER_LIMIT) : 24}]
 set least_cluster 6
 set least_cell [expr {round(2.0 * $dbu)}]
 set gates {}
