@@ -21,7 +21,7 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 # Layout stages, each from the database of the one before
 define layout_stage
 $(BUILD)/stamps/$(1): $(3) FORCE
-	$$(call stamp,$(3) flow/$(2).tcl flow/settings.tcl $(4) $(KIT_FILES),$(LAYPNR_VERSION)$(GRADE_STAMP))
+	$$(call stamp,$(3) flow/$(2).tcl flow/settings.tcl $(4) $(KIT_FILES),$(LAYPNR_VERSION)$(GRADE_STAMP)$(if $(filter 7_clock_tree,$(1)),$(CLUSTER_STAMP)))
 
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
