@@ -263,7 +263,7 @@ foreach inst $macros {
     }
 
     # Size both buffers at the best taps if no tap fell into the window
-    set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    set sizes [kit_allowed {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
     if {abs($early - $target_early) > $early_tolerance} {
         set db [ord::get_db]
         foreach entry [lrange [lsort -real -index 1 $tried_early] 0 2] {
@@ -272,7 +272,7 @@ foreach inst $macros {
             [$tap_buffer findITerm A] connect $net
             $tap_buffer setLocation {*}$location
             foreach tap_size $sizes {
-                foreach pin_size {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+                foreach pin_size [kit_allowed {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}] {
                     $tap_buffer swapMaster [$db findMaster $tap_size]
                     $pin_buffer swapMaster [$db findMaster $pin_size]
                     estimate_parasitics -placement

@@ -29,8 +29,12 @@ proc driver {net} {
 # Resize the two clock buffers of each macro whose extracted clock lands outside 30 to 50 ps ahead of
 # its registers. The estimates of the clock tree stage misjudge the long wires to some taps by up to
 # 20 ps. Delay cells at the tap slow a macro that is clocked too early.
-set tap_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-set pin_sizes {BUFx2 BUFx4 BUFx8}
+set tap_sizes {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    lappend tap_sizes ${size}_ASAP7_75t_L
+}
+set tap_sizes [kit_allowed $tap_sizes]
+set pin_sizes [kit_allowed {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set arrivals {}
@@ -47,11 +51,11 @@ foreach inst [$block getInsts] {
     set kept [list [[$tap_buffer getMaster] getName] [[$pin_buffer getMaster] getName] $early]
     foreach tap_size $tap_sizes {
         foreach pin_size $pin_sizes {
-            $tap_buffer swapMaster [$db findMaster ${tap_size}_ASAP7_75t_L]
-            $pin_buffer swapMaster [$db findMaster ${pin_size}_ASAP7_75t_L]
+            $tap_buffer swapMaster [$db findMaster $tap_size]
+            $pin_buffer swapMaster [$db findMaster $pin_size]
             set trial [expr {$mean - [clock_arrival $clock_pin core_clk SS]}]
             if {abs($trial - 40.0) < abs([lindex $kept 2] - 40.0)} {
-                set kept [list ${tap_size}_ASAP7_75t_L ${pin_size}_ASAP7_75t_L $trial]
+                set kept [list $tap_size $pin_size $trial]
             }
         }
     }

@@ -39,6 +39,23 @@ foreach corner $corners {
     }
 }
 
+# Note the cells that the kit's own Liberty bars, such as those that the kit update bans, because the
+# clock buffer sizing of the macros names its masters
+set kit_barred {}
+foreach cell [get_lib_cells */*] {
+    if {[get_property $cell dont_use]} {
+        lappend kit_barred [get_name $cell]
+    }
+}
+
+# Keep the masters of a list that the kit does not bar
+proc kit_allowed {masters} {
+    lmap master $masters {
+        if {$master in $::kit_barred} continue
+        set master
+    }
+}
+
 # Bar cells without a scan twin, the platform's weak cells and the boundary library
 set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
 
