@@ -8,6 +8,8 @@ import sys
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 GATE_INPUTS = ("CLK", "ENA", "SE")
 COPY_NAME = re.compile(r"^(.*)_cluster(\d+)$")
+FUNCTION = re.compile(r"^([A-Z]+\d*)(x\d|xp\d)\w*_ASAP7_75t_(L|SL|R)$")
+SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\s+|.", re.S)
 
 
@@ -110,6 +112,37 @@ def source(key, buffers, inverters):
     return key, inverted
 
 
+# Name a cell's logic function, without its drive strength and threshold
+def function(cell):
+    match = FUNCTION.match(cell)
+    return match.group(1) if match else None
+
+
+# Decide whether two traced nets carry the same signal: the same net, or the outputs of two cells of one
+# function whose inputs carry the same signals pin by pin (in any order for a symmetric function), as where
+# timing repair has cloned a gate to share out its load
+def same_signal(first, second, drivers, buffers, inverters, depth=3):
+    if first == second:
+        return True
+    if first[1] != second[1] or depth == 0:
+        return False
+    first_driver = drivers.get(first[0])
+    second_driver = drivers.get(second[0])
+    if first_driver is None or second_driver is None:
+        return False
+    kind = function(first_driver.cell)
+    if kind is None or kind != function(second_driver.cell):
+        return False
+    first_inputs = {pin: source(net_key(net), buffers, inverters) for pin, net in first_driver.pins.items() if pin != "Y"}
+    second_inputs = {pin: source(net_key(net), buffers, inverters) for pin, net in second_driver.pins.items() if pin != "Y"}
+    if set(first_inputs) != set(second_inputs):
+        return False
+    if SYMMETRIC.match(kind) and sorted(first_inputs.values()) == sorted(second_inputs.values()):
+        return True
+    return all(same_signal(first_inputs[pin], second_inputs[pin], drivers, buffers, inverters, depth - 1)
+               for pin in first_inputs)
+
+
 def describe(origin):
     key, inverted = origin
     return f"the complement of {key}" if inverted else key
@@ -134,10 +167,13 @@ def main():
     inverter_cells = re.compile(arguments.inverter_cells)
     print(f"  {len(instances)} instances")
 
-    # Map buffer and inverter outputs to their inputs
+    # Map buffer and inverter outputs to their inputs, and every single output to its cell
     buffers = {}
     inverters = {}
+    drivers = {}
     for instance in instances:
+        if "Y" in instance.pins:
+            drivers[net_key(instance.pins["Y"])] = instance
         if "A" not in instance.pins or "Y" not in instance.pins:
             continue
         if buffer_cells.match(instance.cell):
@@ -146,8 +182,9 @@ def main():
             inverters[net_key(instance.pins["Y"])] = net_key(instance.pins["A"])
 
     # Pair each copy with its gate
-    # A copy is merged only where its clock, enable and test enable repeat those of its gate through buffers and
-    # inverters, since two gates with equal inputs give equal clocks. Any other copy stops the merge.
+    # A copy is merged only where its clock, enable and test enable repeat those of its gate through buffers,
+    # inverters and cloned cells, since two gates with equal inputs give equal clocks. Any other copy stops the
+    # merge.
     gates = {instance.name: instance for instance in instances if gate_cells.match(instance.cell)}
     copies = []
     errors = []
@@ -169,7 +206,7 @@ def main():
             for pin in GATE_INPUTS:
                 copy_source = source(net_key(copy.pins[pin]), buffers, inverters)
                 gate_source = source(net_key(gate.pins[pin]), buffers, inverters)
-                if copy_source != gate_source:
+                if not same_signal(copy_source, gate_source, drivers, buffers, inverters):
                     errors.append(f"pin {pin} of {name} is {describe(copy_source)}, but that of {gate.name} is {describe(gate_source)}")
             copies.append((copy, gate))
     print(f"  {len(gates) - len(copies)} clock gates with {len(copies)} copies")

@@ -61,4 +61,45 @@ if cmp -s "$work/real.v" "$work/orphan.v"; then
 fi
 expect_refusal orphan "error: copy $copy has no clock gate $gate"
 
-echo "PASS: the clock gate copy merge refuses both broken netlists"
+# Merge a small netlist whose copy takes its enable from a clone of the gate's enable cell, then refuse it
+# with the clone of another function and with the clone on another input
+cat > "$work/clone.v" <<'EOF'
+module gate_copies_clone (clk, enable_a, enable_b, scan_en, gated_clk, copy_clk);
+  input clk;
+  input enable_a;
+  input enable_b;
+  input scan_en;
+  output gated_clk;
+  output copy_clk;
+  wire enable;
+  wire enable_clone;
+  wire clk_buffered;
+
+  OR2x4_ASAP7_75t_L enable_gate (.A(enable_a),
+    .B(enable_b),
+    .Y(enable));
+  OR2x4_ASAP7_75t_L enable_clone_gate (.A(enable_b),
+    .B(enable_a),
+    .Y(enable_clone));
+  BUFx4_ASAP7_75t_L clock_buffer (.A(clk),
+    .Y(clk_buffered));
+  ICGx4_ASAP7_75t_SL \u_gate/u_icg  (.CLK(clk),
+    .ENA(enable),
+    .GCLK(gated_clk),
+    .SE(scan_en));
+  ICGx4_ASAP7_75t_SL \u_gate/u_icg_cluster1  (.CLK(clk_buffered),
+    .ENA(enable_clone),
+    .GCLK(copy_clk),
+    .SE(scan_en));
+endmodule
+EOF
+if ! run_merge clone; then
+    echo "FAIL: the merge does not pass a copy whose enable comes from a cloned cell"
+    exit 1
+fi
+sed 's/OR2x4_ASAP7_75t_L enable_clone_gate/AND2x4_ASAP7_75t_L enable_clone_gate/' "$work/clone.v" > "$work/clone_function.v"
+expect_refusal clone_function "error: pin ENA of u_gate/u_icg_cluster1 is enable_clone"
+sed 's/(.A(enable_b),/(.A(scan_en),/' "$work/clone.v" > "$work/clone_input.v"
+expect_refusal clone_input "error: pin ENA of u_gate/u_icg_cluster1 is enable_clone"
+
+echo "PASS: the clock gate copy merge refuses all four broken netlists"
