@@ -240,7 +240,9 @@ fast_checks:
 
 # Build the three databases to GDS (release 1.0's frozen block and ECO, and the 1.2 GHz grade), run the
 # sign-off command and the project's checks on each and write the hand-off views, outside CI.
-# A part runs even when an earlier one failed, unless its database did not build. The sign-off runs go one
+# The frozen block's flow and the grade's run side by side first, at their own thread counts, and the database
+# parts after them only check that each database stands. A part runs even when an earlier one failed, unless its
+# database did not build. The sign-off runs go one
 # after the other, because each needs about 36 GB at its peak, and only SIGNOFF PASS counts as a pass.
 # SIGNOFF_FLAGS adds options to every run (such as --release).
 FAST_CONFIG := signoff/$(DESIGN)_fast.toml
@@ -250,6 +252,7 @@ SIGNOFF_RESULTS := $(BUILD)/signoff/results.txt
 signoff:
 	$(call start_parts,$(SIGNOFF_RESULTS))
 	@rm -f $(FINAL_RESULTS) $(ECO_RESULTS) $(FAST_RESULTS) $(BUILD)/signoff/*_signoff.log
+	$(call run_part,$(SIGNOFF_RESULTS),frozen_and_fast_flows,,$(MAKE) --no-print-directory -j 2 gds fast_gds)
 	$(call run_part,$(SIGNOFF_RESULTS),frozen_database,,$(MAKE) --no-print-directory gds)
 	$(call run_part,$(SIGNOFF_RESULTS),eco_database,,$(MAKE) --no-print-directory eco)
 	$(call run_part,$(SIGNOFF_RESULTS),fast_database,,$(MAKE) --no-print-directory fast_gds)
