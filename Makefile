@@ -241,29 +241,42 @@ fast_checks:
 # Build the three databases to GDS (release 1.0's frozen block and ECO, and the 1.2 GHz grade), run the
 # sign-off command and the project's checks on each and write the hand-off views, outside CI.
 # The frozen block's flow and the grade's run side by side first, at their own thread counts, and the database
-# parts after them only check that each database stands. A part runs even when an earlier one failed, unless its
-# database did not build. The sign-off runs go one
-# after the other, because each needs about 36 GB at its peak, and only SIGNOFF PASS counts as a pass.
-# SIGNOFF_FLAGS adds options to every run (such as --release).
+# parts after them only check that each database stands. The project's checks and the hand-off views then run
+# in the background while the sign-off runs go one after the other, since each of those needs about 36 GB at
+# its peak. A part runs even when an earlier one failed, unless its database did not build, and only
+# SIGNOFF PASS counts as a pass. SIGNOFF_FLAGS adds options to every run (such as --release).
 FAST_CONFIG := signoff/$(DESIGN)_fast.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_RESULTS := $(BUILD)/signoff/results.txt
+PROJECT_RESULTS := $(BUILD)/signoff/project_checks.txt
+PROJECT_PID := $(BUILD)/signoff/project_checks.pid
+.PHONY: project_checks
+
+project_checks:
+	$(call start_parts,$(PROJECT_RESULTS))
+	$(call run_part,$(PROJECT_RESULTS),final_checks,,$(MAKE) --no-print-directory final_checks)
+	$(call run_part,$(PROJECT_RESULTS),eco_checks,,$(MAKE) --no-print-directory eco_checks)
+	$(call run_part,$(PROJECT_RESULTS),fast_checks,,$(MAKE) --no-print-directory fast_checks)
+	$(call run_part,$(PROJECT_RESULTS),handoff,,$(MAKE) --no-print-directory handoff handoff_bad_input)
+	$(call end_parts,$(PROJECT_RESULTS),The project's checks and the hand-off views)
 
 signoff:
 	$(call start_parts,$(SIGNOFF_RESULTS))
-	@rm -f $(FINAL_RESULTS) $(ECO_RESULTS) $(FAST_RESULTS) $(BUILD)/signoff/*_signoff.log
+	@rm -f $(FINAL_RESULTS) $(ECO_RESULTS) $(FAST_RESULTS) $(PROJECT_RESULTS) $(BUILD)/signoff/*_signoff.log
 	$(call run_part,$(SIGNOFF_RESULTS),frozen_and_fast_flows,,$(MAKE) --no-print-directory -j 2 gds fast_gds)
 	$(call run_part,$(SIGNOFF_RESULTS),frozen_database,,$(MAKE) --no-print-directory gds)
 	$(call run_part,$(SIGNOFF_RESULTS),eco_database,,$(MAKE) --no-print-directory eco)
 	$(call run_part,$(SIGNOFF_RESULTS),fast_database,,$(MAKE) --no-print-directory fast_gds)
 	$(call run_part,$(SIGNOFF_RESULTS),digests,eco_database,sha256sum --strict -c runs/r10_release/digests.sha256)
+	@echo "=== project checks: started in the background $$(date -u +%T), log in $(BUILD)/signoff/project_checks.log"
+	@$(MAKE) --no-print-directory project_checks > $(BUILD)/signoff/project_checks.log 2>&1 & echo $$! > $(PROJECT_PID)
 	$(call run_part,$(SIGNOFF_RESULTS),frozen_signoff,frozen_database,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) 2>&1 | tee $(BUILD)/signoff/frozen_signoff.log && tail -n 1 $(BUILD)/signoff/frozen_signoff.log | grep -q '^SIGNOFF PASS')
 	$(call run_part,$(SIGNOFF_RESULTS),eco_signoff,eco_database,signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco 2>&1 | tee $(BUILD)/signoff/eco_signoff.log && tail -n 1 $(BUILD)/signoff/eco_signoff.log | grep -q '^SIGNOFF PASS')
 	$(call run_part,$(SIGNOFF_RESULTS),fast_signoff,fast_database,signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_fast 2>&1 | tee $(BUILD)/signoff/fast_signoff.log && tail -n 1 $(BUILD)/signoff/fast_signoff.log | grep -q '^SIGNOFF PASS')
-	$(call run_part,$(SIGNOFF_RESULTS),final_checks,frozen_database,$(MAKE) --no-print-directory final_checks)
-	$(call run_part,$(SIGNOFF_RESULTS),eco_checks,eco_database,$(MAKE) --no-print-directory eco_checks)
-	$(call run_part,$(SIGNOFF_RESULTS),fast_checks,fast_database,$(MAKE) --no-print-directory fast_checks)
-	$(call run_part,$(SIGNOFF_RESULTS),handoff,eco_database,$(MAKE) --no-print-directory handoff handoff_bad_input)
+	@echo "=== project checks: waiting for the background run"; while kill -0 $$(cat $(PROJECT_PID)) 2> /dev/null; do sleep 20; done
+	@tail -n 30 $(BUILD)/signoff/project_checks.log
+	@cat $(PROJECT_RESULTS) >> $(SIGNOFF_RESULTS)
+	@grep -qx "handoff PASS" $(PROJECT_RESULTS) || echo "project_checks FAIL" >> $(SIGNOFF_RESULTS)
 	@echo "Sign-off summary:"; while read -r part result; do \
 		printf '  %-28s %s\n' "$$part" "$$result"; \
 		if [ -f $(BUILD)/signoff/$$part.log ]; then tail -n 1 $(BUILD)/signoff/$$part.log | sed 's/^/    /'; fi; \
