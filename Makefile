@@ -223,17 +223,20 @@ eco_checks: $(ECO_NETLIST) $(ECO_DEF) $(ECO_SPEF) $(FROZEN_DEF) $(KIT_UPDATE)/ch
 	$(call layout_checks,$(ECO_RESULTS),$(ECO_DEF),$(ECO_NETLIST),$(ECO_SPEF),$(FROZEN_DEF),$(abspath $(KIT_UPDATE)),$(ECO_BUILD)/simchecks,$(MAKE) --no-print-directory)
 	$(call end_parts,$(ECO_RESULTS),Checks of the ECO layout)
 
-# The grade's final layout, held to the macros of release 1.0's ECO layout, and the four-state start-up of
-# its RTL. Its parts run in the grade's own build.
+# The grade's layout, held to the macros of release 1.0's ECO layout, and the four-state start-up of its RTL.
+# The grade's layout is the one that the ECO stages give on its final database: they move a macro clock tap
+# that sizing alone cannot bring into the window, since the kit update bans BUFx2. Its parts run in the
+# grade's own build.
 FAST_RESULTS := $(CHECK_RESULTS)/fast_checks.txt
 FAST_MAKE := $(MAKE) --no-print-directory GRADE=fast
+FAST_LAYOUT := $(FAST_BUILD)/eco/3_route
 .PHONY: fast_gds fast_checks
 
 fast_gds:
-	$(FAST_MAKE) gds
+	$(FAST_MAKE) eco
 
 fast_checks:
-	$(call layout_checks,$(FAST_RESULTS),$(FAST_BUILD)/10_final.def,$(FAST_BUILD)/10_final.v,$(FAST_BUILD)/10_final.spef,$(RELEASE_ECO_DEF),$(abspath $(FAST_BUILD)/kit_update),$(FAST_BUILD)/simchecks,$(FAST_MAKE))
+	$(call layout_checks,$(FAST_RESULTS),$(FAST_LAYOUT).def,$(FAST_LAYOUT).v,$(FAST_LAYOUT).spef,$(RELEASE_ECO_DEF),$(abspath $(FAST_BUILD)/kit_update),$(FAST_BUILD)/simchecks,$(FAST_MAKE))
 	$(call run_part,$(FAST_RESULTS),four_state,,$(FAST_MAKE) four_state)
 	$(call run_part,$(FAST_RESULTS),four_state_bad_input,,$(FAST_MAKE) four_state_bad_input)
 	$(call end_parts,$(FAST_RESULTS),Checks of the 1.2 GHz grade's layout)

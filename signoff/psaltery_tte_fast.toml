@@ -3,12 +3,12 @@ include = ["signoff/psaltery_tte_fast.limits.toml", "signoff/block.toml", "signo
 design = "design_fast.json"
 patience = 3
 
-# Kit update copy and the grade's layout, built in a folder of their own, and release 1.0's ECO layout,
-# whose footprint the grade keeps
+# Kit update copy and the grade's layout after its closing ECO stage, built in a folder of their own, and
+# release 1.0's ECO layout, whose footprint the grade keeps
 [vars]
 kit = "build/fast/kit_update"
-layout = "build/fast/10_final.def"
-gds = "build/fast/psaltery_tte.gds"
+layout = "build/fast/eco/3_route.def"
+gds = "build/fast/eco/psaltery_tte_eco.gds"
 release_layout = "build/eco/3_route.def"
 
 [files]
