@@ -82,4 +82,4 @@ endef
 
 $(eval $(call handoff_views,frozen,$(BUILD)/10_final.odb,$(BUILD)/10_final.def,$(BUILD)/$(DESIGN).gds,$(PLATFORM_DIR),$(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl))
 $(eval $(call handoff_views,eco,$(ECO_BUILD)/3_route.odb,$(ECO_BUILD)/3_route.def,$(ECO_GDS),$(abspath $(KIT_UPDATE)),$(KIT_UPDATE_FILES)))
-$(eval $(call handoff_views,fast,$(FAST_BUILD)/10_final.odb,$(FAST_BUILD)/10_final.def,$(FAST_BUILD)/$(DESIGN).gds,$(abspath $(FAST_BUILD)/kit_update),$(addprefix $(FAST_BUILD)/kit_update/,changes.txt setRC.tcl rcx_patterns.rules),CORE_PERIOD=833))
+$(eval $(call handoff_views,fast,$(FAST_BUILD)/eco/3_route.odb,$(FAST_BUILD)/eco/3_route.def,$(FAST_BUILD)/eco/$(DESIGN)_eco.gds,$(abspath $(FAST_BUILD)/kit_update),$(addprefix $(FAST_BUILD)/kit_update/,changes.txt setRC.tcl rcx_patterns.rules),CORE_PERIOD=833))
