@@ -31,3 +31,19 @@ psaltery_tte_eco,setup_slack_ns,0.021957
 psaltery_tte_eco,synth_cells,52840
 psaltery_tte_eco,timed_endpoints,92717
 psaltery_tte_eco,wire_length_um,880331
+psaltery_tte_fast,bench_accepted_beats_per_kcycle,1000
+psaltery_tte_fast,bench_first_beat_latency_cycles,25
+psaltery_tte_fast,bench_recovery_worst_beats_per_kcycle,1000
+psaltery_tte_fast,cell_area_um2,13023.7
+psaltery_tte_fast,core_area_um2,47128.9
+psaltery_tte_fast,die_area_um2,48294.8
+psaltery_tte_fast,excepted_endpoints,340
+psaltery_tte_fast,exceptions,12
+psaltery_tte_fast,hold_slack_ns,0.005075
+psaltery_tte_fast,max_delays_ns,0.833
+psaltery_tte_fast,period_ns,0.833
+psaltery_tte_fast,power_mw,98.3193
+psaltery_tte_fast,setup_slack_ns,0.064519
+psaltery_tte_fast,synth_cells,53592
+psaltery_tte_fast,timed_endpoints,92629
+psaltery_tte_fast,wire_length_um,907766
