@@ -3,7 +3,8 @@ Psaltery-TTE design review
 
 The plan was reviewed by working concrete cases through it, before any
 design work (R1 to R16) and again during the first full pass (R17 to
-R20). This table keeps each fault that a case showed, how serious it is,
+R20). The 1.2 GHz grade's budgets were reviewed before its limits were
+fixed (S1 to S4). This table keeps each fault that a case showed, how serious it is,
 the change made to the plan or the reason for none, and the bench run or
 flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
 
@@ -229,3 +230,47 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
        200 bytes, back to back (1,000 beats per 1,000 cycles at the end of
        the window) and at the 75-byte line-rate spacing (the backlog
        drains). 22 of 133 runs failed on f04d327, none on ee2bd58.
+   * - S1
+     - After the kit update the worst SS path needs 919 ps (run r09), 86 ps
+       over 833 ps, and the update bans its SLVT full adders. Near-critical
+       paths lie in several walker levels and in both cycles of a level, so a
+       third cycle per level would give 25 + 6 = 31 cycles against 27.
+     - serious
+     - The walker keeps two cycles per level, restructured within them if
+       the paths need it. A register stage may go only into a unit outside
+       the walker. No RTL change was needed: the flow's repair at the clock
+       tree stage closed the 14.7 ps that placement missed by.
+     - Run r11: trial placement at 833 ps, worst paths by unit (walker
+       level 1's extract stage -14.7 ps, capture -7.0 ps). Run r13: func
+       setup at SS +64.5 ps in the grade's sign-off run, and the bench's
+       first-beat latency of 25 cycles at 833 ps.
+   * - S2
+     - Outside delays scaled to the period (336 and 376 ps) would let a
+       450 ps input path pass sign-off and miss by 25 ps on the chip, since
+       the MAC and the classifier do not get faster.
+     - serious
+     - The grade keeps the outside delays of 380 ps (MAC) and 425 ps
+       (classifier), so the block's own share shrinks by the whole 108 ps.
+     - Run r13: the grade's sign-off slack check passes all 36 items with
+       the locked port budgets. Run r11: ``cls_tready``'s path, with 380 ps
+       inside the block, keeps +176.5 ps at placement.
+   * - S3
+     - A die area bound alone would let a smaller die or moved pins pass,
+       and the grade would no longer drop into release 1.0's place.
+     - medium
+     - The die area goal is 48,290 to 48,300 um2. The grade's sign-off
+       configuration keeps outline, pins and pin order against release
+       1.0's ECO layout, and the project's macro check holds the macros to
+       it.
+     - Run r13: the sign-off ``frozen`` check (3 of 3 items) and the die
+       area goal, and the macro placement check of ``make fast_checks``
+       with its bad-input test.
+   * - S4
+     - With the base grade's design description, sign-off would run the
+       bench's workload, and so the activity for power and IR, at
+       1.0625 GHz, about 2.8 mW low.
+     - minor
+     - The grade has its own design description, ``design_fast.json``,
+       with ``core_clk`` at 0.833 ns as period and target.
+     - Run r13: the grade's power figure, 98.3 mW at TT, from the workload
+       at 0.833 ns, with its IR drop of 2.05% on VDD and 1.61% on VSS.
