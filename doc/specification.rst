@@ -986,10 +986,11 @@ Sign-off adds each macro's Liberty power at the grade's clock (1.345 pJ per
 edge is 3.23 mW at 1.2 GHz). The grade's design description
 (``design_fast.json``) gives ``core_clk`` 0.833 ns as period and target, so
 the bench's sustained workload, and with it the activity for power and IR,
-runs at 1.2 GHz (design review, S4). No part of the load rises by more than
-20% (the 64x21's 0.5 to 0.6 mW), and run r09's drop raised by 20% is
-11.7 mV (1.67%) on VDD and 10.0 mV (1.43%) on VSS, against 3%. The grade's
-sign-off run replaces this estimate.
+runs at 1.2 GHz (design review, S4). In the grade's sign-off run (r13) the
+block takes 98.3 mW at TT, 11.1 mW of it in the clock network, and the
+static drop is 2.05% (14.4 mV) on VDD and 1.61% (11.3 mV) on VSS, against
+3%, both worst at the root clock buffer. Release 1.0's ECO database took
+88.5 mW and dropped 1.39% and 1.19% (run r09).
 
 Cycle budget and RTL
 ~~~~~~~~~~~~~~~~~~~~
@@ -1038,8 +1039,16 @@ insertion at most 300 ps and the macro clock pins 30 to 50 ps ahead. Port
 registers stay within 30 ps of the mean, inside the 41.7 ps (5% of 833 ps)
 that sign-off allows. SLVT may take at most 25% of the cells.
 
+The grade's final database goes through the stages of Kit update once more
+(``make fast_gds``). On it they swap no cell, since the grade holds none
+that the update bans, and their repair moves the clock tap of a macro that
+the final stage's sizing leaves outside its window: without BUFx2, the
+lookup's bank 0 key macro stayed 51.6 ps ahead, and its new tap gives
+39.1 ps (run r13).
+
 Release 1.0's gate copies (run r07) cost 7.1 mW of clock power and saved
 about 4,200 hold buffers against run r05. At 1.2 GHz that clock power rises
 by 13%, to 8.0 mW. The grade chooses its gate clusters with clock power and
-hold repair both in view, and its run record gives the clock power, the
-number of gates with their copies and the number of hold buffers.
+hold repair both in view. Clusters of 48 registers would save 2.0 mW of
+the grade's 11.1 mW of clock power and cost 806 more hold buffers, so the
+grade keeps release 1.0's 24 (run r13).
