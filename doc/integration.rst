@@ -20,7 +20,9 @@ original kit. The ECO database is the frozen one after the kit update,
 which bans the smallest inverters, NAND2 and NOR2 cells, the x2 buffers and
 the SLVT XOR, XNOR and full adders, and raises wire capacitance by 10% on M1
 to M3 and 6% on M4 to M7. The ECO database replaces the frozen one once it
-is signed off, which run r09 did.
+is signed off, which run r09 did. A third database, the 1.2 GHz grade,
+takes the same place at a faster clock (see Speed grade 1.2 GHz). Sections
+before that one give release 1.0's figures.
 
 The ECO keeps the outline, the macros and every pin. In the routed ECO
 layout of run r09 the pin section is identical to the frozen layout's,
@@ -357,7 +359,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each database, under
-``build/handoff/frozen/`` and ``build/handoff/eco/``. The ECO's views come
+``build/handoff/frozen/``, ``build/handoff/eco/`` and, for the grade,
+``build/handoff/fast/``. The ECO's views come
 from the updated copy of the kit, so its parasitics carry the raised wire
 capacitance.
 
@@ -446,3 +449,113 @@ each corner on them. The views have not been timed in a chip. The figures
 on this page come from the sign-off reports of runs r07 and r09, the routed
 layouts of both, and a trace of the scan chains through both routed
 netlists.
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade (level ``psaltery_tte_fast``) is the same block with
+``core_clk`` at 833 ps, which keeps 400GbE line rate at every packet length,
+65 to 74 bytes included. It takes release 1.0's place on the chip with the
+same top module, ``psaltery_tte``, and the same ports, clocks and modes. It
+is built on the updated kit from synthesis on, so no step uses a banned cell.
+``make fast_gds`` runs the flow and then the ECO stages on the flow's final
+database. Those stages moved the clock tap of ``u_lookup/u_bank0_key`` to
+the root net of the tree, which brings that macro's clock from 51.6 to
+39.1 ps ahead of its registers. The grade's figures come from its sign-off
+run (run r13) on the layout of commit be91177.
+
+=============================== =============================== ===================================
+Kept from release 1.0           Section                         Held by
+=============================== =============================== ===================================
+Outline, 245.700 by 196.560 um  Outline and macros              sign-off against release 1.0's ECO
+                                                                layout, 0 changes
+Pin positions, layers and order Signal pins                     sign-off, 0 changes in each
+Supply pins                     Supply pins                     abstract view identical to the ECO's
+Power grid                      Grid                            the same grid script
+Nine macros and orientations    Outline and macros              the project's macro check
+16 scan chains                  Scan                            the scan shift check, same lengths
+                                                                and bit polarity
+Port outside delays             Port budgets                    the grade's constraints
+=============================== =============================== ===================================
+
+Only the period and what follows from it differ. Every crossing and reset
+wire is bounded by 833 ps instead of 941 ps. The functional budget of scan
+chains 0 to 14 stays at 40% of the period, which is now 333.2 ps instead of
+376.4 ps. Both clocks still run at 10 ns in the shift mode, and the
+uncertainties are unchanged.
+
+============ ====== =========================== ===========================
+Clock        Period Mean arrival, SS / TT / FF  Release 1.0 ECO (run r09)
+============ ====== =========================== ===========================
+``core_clk`` 833 ps 222.4 / 171.5 / 145.1 ps    259.7 / 199.7 / 167.7 ps
+``reg_clk``  10 ns  76.7 / 58.4 / 48.7 ps       77.1 / 56.6 / 46.0 ps
+============ ====== =========================== ===========================
+
+The grade's ``core_clk`` tree is shorter, and it arrives 37.3 ps earlier at
+SS than release 1.0's ECO database. The port budgets count from these
+arrivals, so balance the chip's registers that face the ports against the
+grade's own figures when it replaces release 1.0. At SS the insertion
+delay runs from 204.9 to 235.3 ps, the skew is 30.4 ps, and the port
+registers lie within 9.6 ps of the mean (sign-off allows 41.7 ps, 5% of
+833 ps). The macro clocks lead their registers by 34.6 to 44.8 ps.
+
+===== ====== ========= ========= ================ ===============
+Mode  Corner Setup WNS Hold WNS  Setup, read-back Hold, read-back
+===== ====== ========= ========= ================ ===============
+func  SS     +64.5 ps  +19.6 ps  +52.5 ps         +22.1 ps
+func  TT     +180.2 ps +11.5 ps  +179.3 ps        +12.1 ps
+func  FF     +216.0 ps +5.1 ps   +216.5 ps        +5.4 ps
+shift SS     +631.2 ps +19.6 ps  +632.3 ps        +22.1 ps
+shift TT     +691.6 ps +11.5 ps  +692.2 ps        +12.1 ps
+shift FF     +727.5 ps +5.1 ps   +728.4 ps        +5.4 ps
+===== ====== ========= ========= ================ ===============
+
+TNS is 0 in every mode and corner. The read-back columns are the layout
+tool's timing of the handed-off views, not sign-off figures. The port slack
+table of Port budgets belongs to release 1.0 and was not measured for the
+grade. Every port path of the grade lies within the worst figures above,
+and its worst output path at SS in the functional mode is ``mac_tready``,
+with +192.3 ps (release 1.0: +235.1 ps). The advice on hold in Clocks and
+Port budgets applies to the grade unchanged.
+
+================================== =================== ===================
+Figure, TT, workload               Release 1.0 ECO     1.2 GHz grade
+================================== =================== ===================
+Power (estimate)                   88.5 mW             98.3 mW
+Current, one and two instances     126.4 mA, 253 mA    140.4 mA, 281 mA
+Block's drop, VDD                  9.75 mV (1.39%)     14.4 mV (2.05%)
+Block's drop, VSS                  8.34 mV (1.19%)     11.3 mV (1.61%)
+Left for the chip's grid, VDD      11.3 mV (1.61%)     6.6 mV (0.95%)
+Left for the chip's grid, VSS      12.7 mV (1.81%)     9.7 mV (1.39%)
+================================== =================== ===================
+
+The grade's power includes 11.1 mW of clock and 75.6 mW in the macros. The
+macro powers for IR rise with the clock to 6.8, 4.0, 5.7 and 0.6 mW per
+instance, and the Liberty power of each macro to 3.23 mW, so the power and
+drop are estimates as in Typical-only SRAM views. The chip's own drop grows
+with the block's current, so the resistance of its grid from the bumps to
+the block's straps must fall from about 89 to 47 mΩ on VDD and from 100 to
+69 mΩ on VSS. Fed every 21.6 um, each strap adds about 1.0 mV on VDD and
+0.9 mV on VSS at the grade's current, and that comes out of the chip's
+share. Both rails drop most at ``clkbuf_1_0_0_core_clk`` near the middle of
+the die (119.3, 84.2), not at the delay buffer's macros, so give the straps
+there your densest feed.
+
+``make handoff`` also writes the grade's views under
+``build/handoff/fast/``, with the file names and contents of Hand-off views,
+and reads them back. The abstract is identical to the ECO's. Each timing
+model is written in a session with its own corner alone loaded, and the TT
+and FF parasitics are copies of the one extraction, as for release 1.0. In
+``psaltery_tte_func.sdc`` the period of ``core_clk`` is 833 ps, and in both
+constraint files the crossing bounds are 833 ps. The grade's constraints
+take the period from the environment variable ``CORE_PERIOD``, which the
+make rules set to 833. If you read ``constraints/func.sdc`` yourself, set
+``CORE_PERIOD=833``, or you get 941 ps.
+
+Run r13 passed the grade's whole sign-off on the updated kit, with the
+same DRC sampling as release 1.0. The project's checks passed on the same
+layout: 64,059 cells with no banned instance, 50.3% utilization, 7.03%
+SLVT, the clock targets, the scan shift through all 16 chains, the
+equivalence proof and the four-state start-up. The testbench measured a
+latency of 25 cycles and 1,000 beats per 1,000 cycles. The grade's views
+have not been timed in a chip.
