@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Winner check on broken RTL
+
+set -u
+
+repo=$(cd "$(dirname "$0")/.." && pwd)
+work=${SIM_BUILD:-$repo/build/simchecks}/winner_check_bad_input
+patch_file=$repo/tests/cases/winner_priority_stuck.patch
+
+# Copy the RTL and let entry 7 win over lower entries at level 1
+rm -rf "$work"
+mkdir -p "$work"
+cp -r "$repo/rtl" "$work/rtl"
+echo "applying $(basename "$patch_file") to a copy of the RTL in $work"
+if ! patch -p1 -d "$work" < "$patch_file"; then
+    echo "FAIL: the patch does not apply to the RTL"
+    exit 1
+fi
+
+# Run the check on the copy, which must fail on level 1 alone
+echo "running the winner check on the broken copy"
+make -C "$repo" --no-print-directory winner_check RTL="$(echo "$work"/rtl/*.v)" SIM_BUILD="$work/build" \
+    WINNER_TESTS=random-program,period_ns=0.833 > "$work/check.log" 2>&1
+status=$?
+grep -m 4 'ERROR' "$work/check.log"
+grep '^winner check' "$work/check.log"
+grep -h '^BENCH' "$work"/build/winner_check/*.log
+if [ "$status" -eq 0 ]; then
+    echo "FAIL: the winner check passed RTL in which entry 7 overrides lower entries at level 1"
+    exit 1
+fi
+if ! grep -q 'u_level1.u_winner_check: next type .* loaded where entry [0-6] wins' "$work/check.log" \
+    || grep -Eq 'u_level[02-5]\.u_winner_check: .*, [1-9][0-9]* faults' "$work/check.log"; then
+    echo "FAIL: the winner check failed, but not on level 1 alone (see $work/check.log)"
+    exit 1
+fi
+echo "PASS: the winner check fails when a later entry overrides the lowest match at level 1"
