@@ -142,6 +142,33 @@ result_gate_check:
 result_gate_bad_input:
 	SIM_BUILD=$(SIM_BUILD) tests/result_gate_bad_input.sh
 
+# Priority of the walker levels' entries: bench runs with a check bound into every level
+# A run is a test name with further plusargs after commas. Only the random programs give entries that match
+# together with different types, and which entries meet depends on the seed and the clock period.
+WINNER_TESTS ?= workload near-miss random-program random-program,seed=2 random-program,period_ns=0.833
+WINNER_DIR = $(SIM_BUILD)/winner_check
+.PHONY: winner_check winner_check_bad_input
+
+winner_check:
+	@mkdir -p $(WINNER_DIR)
+	@for test in $(WINNER_TESTS); do \
+		echo "winner check: running test $$test"; \
+		$(POPPY_SIM) --top tte_tb $(wildcard tb/models/*.v) $(RTL) model/tte_model.sv tb/tte_tb.sv \
+			tests/winner_check.sv +test=$$(echo $$test | sed 's/,/ +/g') > $(WINNER_DIR)/$$test.log 2>&1; \
+		status=$$?; \
+		grep '^winner check' $(WINNER_DIR)/$$test.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(WINNER_DIR)/$$test.log \
+			|| grep -q 'ERROR' $(WINNER_DIR)/$$test.log; then \
+			grep -m 4 'ERROR' $(WINNER_DIR)/$$test.log; \
+			echo "winner check: FAIL in test $$test (see $(WINNER_DIR)/$$test.log)"; \
+			exit 1; \
+		fi; \
+	done
+	@echo "winner check: PASS"
+
+winner_check_bad_input:
+	SIM_BUILD=$(SIM_BUILD) tests/winner_check_bad_input.sh
+
 # The placed netlist is written with the stage's database
 $(BUILD)/6_detail_place.v: $(BUILD)/6_detail_place.odb ;
 
