@@ -132,10 +132,16 @@ the ECO stages or a whole sign-off run.
 What is weak
 ------------
 
-Survivor 24 is new in this draw: walker level 1's priority term for a later
-entry stuck at 0. The bench's parse programs seldom need a later entry of
-level 1 to win over an earlier one, and the testbench is locked while the
-grade is built, so no test was added. The hold buffers (1,855 and 161 more
+Survivor 24 is new in this draw. In walker level 1's priority logic the OR
+of the lower matches is stuck at 0 for entry 7, so entry 7 wins whenever it
+matches, and its type is ORed into the true winner's. Only the bench's
+random programs make entries of different types match together, and the
+default seed at the nominal period never does so at level 1. The testbench
+is locked while the grade is built, so the answer is a check of the
+project's own (29fc86e): ``make winner_check`` binds a priority check into
+every level while the bench runs. It passes on the RTL and fails at level 1
+alone on a copy with this fault (11 faults in the random program at
+833 ps), where the bench itself reports BENCH PASS. The hold buffers (1,855 and 161 more
 in the ECO) stay above the design review's 1,500.
 
 .. image:: layout.png
