@@ -4,18 +4,12 @@
 set -u
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
+source "$repo/tests/patched_rtl.sh"
 work=${SIM_BUILD:-$repo/build/simchecks}/winner_check_bad_input
 patch_file=$repo/tests/cases/winner_priority_stuck.patch
 
 # Copy the RTL and let entry 7 win over lower entries at level 1
-rm -rf "$work"
-mkdir -p "$work"
-cp -r "$repo/rtl" "$work/rtl"
-echo "applying $(basename "$patch_file") to a copy of the RTL in $work"
-if ! patch -p1 -d "$work" < "$patch_file"; then
-    echo "FAIL: the patch does not apply to the RTL"
-    exit 1
-fi
+copy_patched_rtl "$work" "$patch_file"
 
 # Run the check on the copy, which must fail on level 1 alone
 echo "running the winner check on the broken copy"
