@@ -138,7 +138,8 @@ check:
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-function:
+# The grade's corners name the kit update's copy, which the function checks read too
+function: $(KIT_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 early: $(BUILD)/6_detail_place.odb
