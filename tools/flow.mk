@@ -118,53 +118,46 @@ four_state:
 four_state_bad_input:
 	SIM_BUILD=$(SIM_BUILD) tests/four_state_bad_input.sh
 
-# Clock gating of the walker levels' result registers: bench runs with a check bound into every level
+# Bench runs with a check bound into every walker level: label, check file, list of runs and log folder.
+# A run is a test name with further plusargs after commas. A run fails on the simulator's status, on a
+# missing BENCH PASS or on any ERROR line.
+define bound_check
+	@mkdir -p $(4)
+	@for test in $(3); do \
+		echo "$(1): running test $$test"; \
+		$(POPPY_SIM) --top tte_tb $(wildcard tb/models/*.v) $(RTL) model/tte_model.sv tb/tte_tb.sv \
+			$(2) +test=$$(echo $$test | sed 's/,/ +/g') > $(4)/$$test.log 2>&1; \
+		status=$$?; \
+		grep '^$(1)' $(4)/$$test.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(4)/$$test.log || grep -q 'ERROR' $(4)/$$test.log; then \
+			grep -m 4 'ERROR' $(4)/$$test.log; \
+			echo "$(1): FAIL in test $$test (see $(4)/$$test.log)"; \
+			exit 1; \
+		fi; \
+	done
+	@echo "$(1): PASS"
+endef
+
+# Clock gating of the walker levels' result registers
 RESULT_GATE_TESTS ?= workload registers core-reset
 RESULT_GATE_DIR = $(SIM_BUILD)/result_gate
 .PHONY: result_gate_check result_gate_bad_input
 
 result_gate_check:
-	@mkdir -p $(RESULT_GATE_DIR)
-	@for test in $(RESULT_GATE_TESTS); do \
-		echo "result gate check: running test $$test"; \
-		$(POPPY_SIM) --top tte_tb $(wildcard tb/models/*.v) $(RTL) model/tte_model.sv tb/tte_tb.sv \
-			tests/result_gate_check.sv +test=$$test > $(RESULT_GATE_DIR)/$$test.log 2>&1; \
-		status=$$?; \
-		grep '^result gate check' $(RESULT_GATE_DIR)/$$test.log; \
-		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(RESULT_GATE_DIR)/$$test.log; then \
-			grep -m 4 'ERROR' $(RESULT_GATE_DIR)/$$test.log; \
-			echo "result gate check: FAIL in test $$test (see $(RESULT_GATE_DIR)/$$test.log)"; \
-			exit 1; \
-		fi; \
-	done
-	@echo "result gate check: PASS"
+	$(call bound_check,result gate check,tests/result_gate_check.sv,$(RESULT_GATE_TESTS),$(RESULT_GATE_DIR))
 
 result_gate_bad_input:
 	SIM_BUILD=$(SIM_BUILD) tests/result_gate_bad_input.sh
 
-# Priority of the walker levels' entries: bench runs with a check bound into every level
-# A run is a test name with further plusargs after commas. Only the random programs give entries that match
-# together with different types, and which entries meet depends on the seed and the clock period.
+# Priority of the walker levels' entries
+# Only the random programs give entries that match together with different types, and which entries meet
+# depends on the seed and the clock period.
 WINNER_TESTS ?= workload near-miss random-program random-program,seed=2 random-program,period_ns=0.833
 WINNER_DIR = $(SIM_BUILD)/winner_check
 .PHONY: winner_check winner_check_bad_input
 
 winner_check:
-	@mkdir -p $(WINNER_DIR)
-	@for test in $(WINNER_TESTS); do \
-		echo "winner check: running test $$test"; \
-		$(POPPY_SIM) --top tte_tb $(wildcard tb/models/*.v) $(RTL) model/tte_model.sv tb/tte_tb.sv \
-			tests/winner_check.sv +test=$$(echo $$test | sed 's/,/ +/g') > $(WINNER_DIR)/$$test.log 2>&1; \
-		status=$$?; \
-		grep '^winner check' $(WINNER_DIR)/$$test.log; \
-		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(WINNER_DIR)/$$test.log \
-			|| grep -q 'ERROR' $(WINNER_DIR)/$$test.log; then \
-			grep -m 4 'ERROR' $(WINNER_DIR)/$$test.log; \
-			echo "winner check: FAIL in test $$test (see $(WINNER_DIR)/$$test.log)"; \
-			exit 1; \
-		fi; \
-	done
-	@echo "winner check: PASS"
+	$(call bound_check,winner check,tests/winner_check.sv,$(WINNER_TESTS),$(WINNER_DIR))
 
 winner_check_bad_input:
 	SIM_BUILD=$(SIM_BUILD) tests/winner_check_bad_input.sh
