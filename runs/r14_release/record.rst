@@ -69,3 +69,10 @@ refused).
 .. image:: layout.png
 
 The picture is the grade's routed layout, the same as run r13's.
+
+Later
+-----
+
+CI failed on a clean checkout of b7cb127: the grade's bench step ran before
+any rule had built the kit update's copy of the kit. Commit c76b589 mends
+the rule, and run r15 built release 1.1 again at f1d35ba, where CI passes.
