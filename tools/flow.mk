@@ -162,6 +162,19 @@ winner_check:
 winner_check_bad_input:
 	SIM_BUILD=$(SIM_BUILD) tests/winner_check_bad_input.sh
 
+# Register accesses that the parse tables serve, each once per request
+# The reset tests are in the list because the core half holds an access through a core reset and drops it
+# on a register reset, which must not count as a fault.
+SERVED_TESTS ?= registers register-map random-program core-reset register-reset
+SERVED_DIR = $(SIM_BUILD)/served_check
+.PHONY: served_check served_check_bad_input
+
+served_check:
+	$(call bound_check,served check,tests/served_check.sv,$(SERVED_TESTS),$(SERVED_DIR))
+
+served_check_bad_input:
+	SIM_BUILD=$(SIM_BUILD) tests/served_check_bad_input.sh
+
 # The placed netlist is written with the stage's database
 $(BUILD)/6_detail_place.v: $(BUILD)/6_detail_place.odb ;
 
