@@ -36,6 +36,8 @@ run_step result_gate result_gate_check
 run_step result_gate_bad_input result_gate_bad_input
 run_step winner_check winner_check
 run_step winner_check_bad_input winner_check_bad_input
+run_step served_check served_check
+run_step served_check_bad_input served_check_bad_input
 run_step layout detail_place picture
 run_step equivalence equivalence
 run_step scan_shift scan_shift
