@@ -33,7 +33,7 @@ CHECKED_CONSTRAINTS := constraints/func.sdc constraints/crossings.sdc flow/read_
 $(eval $(call layout_stage,2_floorplan,floorplan,$(BUILD)/1_synth.v,$(CHECKED_CONSTRAINTS) flow/power_grid.tcl))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,$(BUILD)/2_floorplan.odb,))
 $(eval $(call layout_stage,4_global_place,global_place,$(BUILD)/3_scan_swap.odb,$(CHECKED_CONSTRAINTS) flow/checks.tcl))
-$(eval $(call layout_stage,5_scan_chains,scan_chains,$(BUILD)/4_global_place.odb,$(CHECKED_CONSTRAINTS)))
+$(eval $(call layout_stage,5_scan_chains,scan_chains,$(BUILD)/4_global_place.odb,$(CHECKED_CONSTRAINTS)$(if $(filter 1,$(SPARE_CELLS)), flow/spare_cells.tcl)))
 $(eval $(call layout_stage,6_detail_place,detail_place,$(BUILD)/5_scan_chains.odb,$(CHECKED_CONSTRAINTS) flow/checks.tcl))
 $(eval $(call layout_stage,7_clock_tree,clock_tree,$(BUILD)/6_detail_place.odb,$(CHECKED_CONSTRAINTS) flow/checks.tcl flow/figures.tcl flow/scan_reorder.tcl flow/hold_classes.tcl))
 $(eval $(call layout_stage,8_global_route,global_route,$(BUILD)/7_clock_tree.odb,$(CHECKED_CONSTRAINTS) flow/checks.tcl flow/figures.tcl))
