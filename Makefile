@@ -5,14 +5,21 @@ HEADER_BYTES ?=
 THREADS ?= 4
 RTL ?= $(sort $(wildcard rtl/*.v))
 
-# Folders of the grade and of release 1.0's ECO layout, whose footprint the grade keeps
+# Folders of the grade, of the compact derivative and of release 1.0's ECO layout, whose footprint the grade keeps
 FAST_BUILD := build/fast
+COMPACT_BUILD := build/compact
 RELEASE_ECO_DEF := build/eco/3_route.def
 
 # Speed grade. By default the build is release 1.0: core_clk at 941 ps on the installed kit, in build/, with the
 # kit update's ECO on top. GRADE=fast builds the 1.2 GHz grade in a folder of its own: core_clk at 833 ps on
-# the kit update's copy from synthesis on. The period, the kit and the folder can also be given one by one.
+# the kit update's copy from synthesis on. GRADE=compact builds the compact derivative in a folder of its own:
+# core_clk at 941 ps on the kit update's copy, in a smaller outline and with spare cells. The period, the kit and
+# the folder can also be given one by one.
 GRADE ?=
+CORE_SITES := 4502
+CORE_ROWS := 718
+TARGET_UTILIZATION := 48
+SPARE_CELLS := 0
 ifeq ($(GRADE),)
 BUILD := build
 CORE_PERIOD := 941
@@ -21,10 +28,20 @@ else ifeq ($(GRADE),fast)
 BUILD := $(FAST_BUILD)
 CORE_PERIOD := 833
 KIT := update
+else ifeq ($(GRADE),compact)
+BUILD := $(COMPACT_BUILD)
+CORE_PERIOD := 941
+KIT := update
+CORE_SITES := 4081
+CORE_ROWS := 653
+TARGET_UTILIZATION := 58.8
+SPARE_CELLS := 1
 else
-$(error GRADE is empty for release 1.0 or fast for the 1.2 GHz grade, not "$(GRADE)")
+$(error GRADE is empty for release 1.0, fast for the 1.2 GHz grade or compact for the compact derivative, not "$(GRADE)")
 endif
 export BUILD
+# The floorplan takes the core's size in sites and rows, and the scan chain stage adds spare cells where asked
+export CORE_SITES CORE_ROWS SPARE_CELLS
 # The constraints take core_clk's period, and the crossing bounds with it, from CORE_PERIOD
 export CORE_PERIOD
 
@@ -52,9 +69,11 @@ endif
 GATE_CLUSTER_LIMIT ?= 24
 export GATE_CLUSTER_LIMIT
 
-# What a stage's stamp holds beside its inputs: nothing for release 1.0, else the period and the kit, and for
-# the clock tree stage the cluster size where it is not the default
+# What a stage's stamp holds beside its inputs: nothing for release 1.0, else the period and the kit, the outline
+# and the spare cells where they are not release 1.0's, and for the clock tree stage the cluster size where it is
+# not the default
 GRADE_STAMP := $(if $(filter-out 941,$(CORE_PERIOD))$(filter-out installed,$(KIT)), period $(CORE_PERIOD) kit $(KIT))
+GRADE_STAMP += $(if $(filter-out 4502x718x0,$(CORE_SITES)x$(CORE_ROWS)x$(SPARE_CELLS)),outline $(CORE_SITES) by $(CORE_ROWS) spares $(SPARE_CELLS))
 CLUSTER_STAMP := $(if $(filter-out 24,$(GATE_CLUSTER_LIMIT)), gate clusters $(GATE_CLUSTER_LIMIT))
 
 .DELETE_ON_ERROR:
@@ -242,6 +261,34 @@ fast_checks:
 	$(call run_part,$(FAST_RESULTS),four_state_bad_input,,$(FAST_MAKE) four_state_bad_input)
 	$(call end_parts,$(FAST_RESULTS),Checks of the 1.2 GHz grade's layout)
 
+# The compact derivative's layout, held to its own macro table, with its floorplan checked on its placed layout and
+# the four-state start-up of its RTL. It closes in its own flow, so its layout is the final stage's. Its parts run in
+# the derivative's own build.
+COMPACT_RESULTS := $(CHECK_RESULTS)/compact_checks.txt
+COMPACT_MAKE := $(MAKE) --no-print-directory GRADE=compact
+COMPACT_LAYOUT := $(COMPACT_BUILD)/10_final
+COMPACT_MACRO_TABLE := checks/compact_macro_table.txt
+.PHONY: compact_gds compact_checks macro_table
+
+compact_gds:
+	$(COMPACT_MAKE) gds
+
+compact_checks:
+	$(call layout_checks,$(COMPACT_RESULTS),$(COMPACT_LAYOUT).def,$(COMPACT_LAYOUT).v,$(COMPACT_LAYOUT).spef,$(RELEASE_ECO_DEF),$(abspath $(COMPACT_BUILD)/kit_update),$(COMPACT_BUILD)/simchecks,$(COMPACT_MAKE) MACRO_TABLE=$(COMPACT_MACRO_TABLE))
+	$(call run_part,$(COMPACT_RESULTS),floorplan,,$(COMPACT_MAKE) floorplan_check)
+	$(call run_part,$(COMPACT_RESULTS),floorplan_bad_input,,$(COMPACT_MAKE) floorplan_check_test)
+	$(call run_part,$(COMPACT_RESULTS),four_state,,$(COMPACT_MAKE) four_state)
+	$(call run_part,$(COMPACT_RESULTS),four_state_bad_input,,$(COMPACT_MAKE) four_state_bad_input)
+	$(call end_parts,$(COMPACT_RESULTS),Checks of the compact derivative's layout)
+
+# Write the macro placement table of a layout, such as the derivative's, for the macro check
+macro_table:
+	@test -r "$(MACRO_DEF)" || { echo "Error: give MACRO_DEF, a layout to read"; exit 1; }
+	@echo "# Macro placement of the compact derivative, written by make macro_table from $(notdir $(MACRO_DEF))"
+	@echo "# Instance, master, lower left x and y in um, and DEF orientation (FN is MY, S is R180, FS is MX)"
+	@sed -n -E 's/^ *- (\S+) (fakeram\S+) \+ (FIXED|FIRM|PLACED) \( (-?[0-9]+) (-?[0-9]+) \) (\S+) ;/\1 \2 \4 \5 \6/p' $(MACRO_DEF) \
+		| sed 's/\\//g' | awk '{ printf "%-32s %-16s %8.3f %8.3f %s\n", $$1, $$2, $$3 / 1000, $$4 / 1000, $$5 }'
+
 # Build the three databases to GDS (release 1.0's frozen block and ECO, and the 1.2 GHz grade), run the
 # sign-off command and the project's checks on each and write the hand-off views, outside CI.
 # The frozen block's flow and the grade's run side by side first, at their own thread counts, and the database
@@ -289,10 +336,10 @@ signoff:
 	@! grep -q ' FAIL$$' $(SIGNOFF_RESULTS)
 
 floorplan_check: $(BUILD)/6_detail_place.odb
-	PLACED_DEF=$(PLACED_DEF) openroad -exit -no_init checks/floorplan.tcl
+	PLACED_DEF=$(PLACED_DEF) TARGET_UTILIZATION=$(TARGET_UTILIZATION) openroad -exit -no_init checks/floorplan.tcl
 
 floorplan_check_test: $(BUILD)/6_detail_place.odb
-	PLACED_DEF=$(PLACED_DEF) tests/floorplan_bad_input.sh
+	PLACED_DEF=$(PLACED_DEF) TARGET_UTILIZATION=$(TARGET_UTILIZATION) tests/floorplan_bad_input.sh
 
 # Targets that the sign-off command does not judge: utilization at the end, the Vt mix, the cells that the
 # kit update bans and the clock trees. The end utilization and clock tree checks take the layouts of
@@ -343,8 +390,10 @@ gate_copies_test:
 MACRO_DEF ?= $(ECO_BUILD)/3_route.def
 .PHONY: macro_check macro_check_test
 
+MACRO_TABLE ?=
+
 macro_check:
-	LAYOUT_DEF=$(MACRO_DEF) FROZEN_DEF=$(FROZEN_DEF) openroad -exit -no_init checks/macro_placement.tcl
+	LAYOUT_DEF=$(MACRO_DEF) FROZEN_DEF=$(FROZEN_DEF) MACRO_TABLE=$(MACRO_TABLE) openroad -exit -no_init checks/macro_placement.tcl
 
 macro_check_test:
-	LAYOUT_DEF=$(MACRO_DEF) FROZEN_DEF=$(FROZEN_DEF) tests/macro_placement_bad_input.sh
+	LAYOUT_DEF=$(MACRO_DEF) FROZEN_DEF=$(FROZEN_DEF) MACRO_TABLE=$(MACRO_TABLE) tests/macro_placement_bad_input.sh

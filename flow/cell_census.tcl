@@ -10,6 +10,9 @@ set block [ord::get_db_block]
 
 # Sort each instance into the kind that put it there
 proc cell_kind {name master} {
+    if {[string match spare_* $name]} {
+        return "spare cells"
+    }
     if {[regexp {^(FILLER|DECAP)} $master]} {
         return fill
     }
@@ -38,7 +41,7 @@ proc cell_kind {name master} {
 }
 
 # Count each kind, and the cells that the sign-off count holds
-set kinds {registers "clock gates" logic "port buffers" "repair buffers" "clock tree buffers" "hold buffers" taps fill}
+set kinds {registers "clock gates" logic "port buffers" "repair buffers" "clock tree buffers" "hold buffers" "spare cells" taps fill}
 foreach kind $kinds {
     set count($kind) 0
 }

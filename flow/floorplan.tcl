@@ -8,8 +8,8 @@ source flow/read_constraints.tcl
 # Size the core at 1.25 to 1 in whole sites and rows, with a margin of whole sites and rows round it
 set site_width 0.054
 set row_height 0.27
-set core_sites 4502
-set core_rows 718
+set core_sites $::env(CORE_SITES)
+set core_rows $::env(CORE_ROWS)
 set margin_x [expr {24 * $site_width}]
 set margin_y [expr {5 * $row_height}]
 set die_width [expr {$core_sites * $site_width + 2 * $margin_x}]

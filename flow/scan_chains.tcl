@@ -5,6 +5,12 @@ read_db $build/4_global_place.odb
 source flow/read_constraints.tcl
 
 set block [ord::get_db_block]
+
+# Add the spare cells where the build asks for them, ahead of the chains that take their flops
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+    source flow/spare_cells.tcl
+}
+
 set chain_count 16
 set core_chains 15
 
