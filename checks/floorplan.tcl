@@ -74,6 +74,9 @@ proc macros_of {role} {
   }}} $found]
 }
 
+# Starting utilization of the outline, 48% for release 1.0
+set target_utilization [setting TARGET_UTILIZATION 48.0]
+
 run_check utilization {
   set measured [utilization $block]
   dict with measured {}
@@ -82,10 +85,10 @@ run_check utilization {
   set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
   set die_aspect [expr {$die_width / $die_height}]
   puts "  $cells cells [show $cell_area] um2, macros [show $macro_area] um2, core [show $width] x [show $height] um"
-  puts "  utilization [format %.2f $percent]% (48 +/- 2), aspect [format %.4f $aspect] (1.25 +/- 1%)"
+  puts "  utilization [format %.2f $percent]% ($target_utilization +/- 2), aspect [format %.4f $aspect] (1.25 +/- 1%)"
   puts "  die [show $die_width] x [show $die_height] um, aspect [format %.4f $die_aspect] (1.25 +/- 1%)"
-  if {abs($percent - 48.0) > 2.0} {
-    problem "utilization [format %.2f $percent]% lies outside 46% to 50%"
+  if {abs($percent - $target_utilization) > 2.0} {
+    problem "utilization [format %.2f $percent]% lies outside [expr {$target_utilization - 2}]% to [expr {$target_utilization + 2}]%"
   }
   if {abs($aspect / 1.25 - 1.0) > 0.01} {
     problem "core aspect ratio [format %.4f $aspect] is not 1.25 within 1%"

@@ -5,6 +5,7 @@ source [file join $repo checks common.tcl]
 
 set layout_def [setting LAYOUT_DEF ""]
 set frozen_def [setting FROZEN_DEF ""]
+set macro_table [setting MACRO_TABLE ""]
 
 # Read the kit's LEFs, which tell macros from standard cells
 run_check kit {
@@ -119,10 +120,45 @@ proc read_macros {variable def} {
   return [dict create units $units macros $macros]
 }
 
+# Read a placement table: instance, master, lower left x and y in um and DEF orientation on each line
+proc read_table {table} {
+  if {![file readable $table]} {
+    error "cannot read $table"
+  }
+  set units 1000
+  set macros {}
+  set handle [open $table]
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    if {[llength $line] != 5 || ![string is double [lindex $line 2]] || ![string is double [lindex $line 3]]
+        || [lindex $line 4] ni {N FN S FS}} {
+      close $handle
+      error "cannot read line $number of $table: '$line'"
+    }
+    lassign $line name master x y orient
+    dict set macros $name [list $master FIXED [expr {round($x * $units)}] [expr {round($y * $units)}] $orient]
+  }
+  close $handle
+  puts "  [file tail $table]: [dict size $macros] macros"
+  return [dict create units $units macros $macros]
+}
+
+# The macros are held to the table where one is given, else to the frozen layout
 run_check frozen_layout {
-  set frozen [read_macros FROZEN_DEF $frozen_def]
+  if {$macro_table ne ""} {
+    set frozen [read_table $macro_table]
+    set reference $macro_table
+  } else {
+    set frozen [read_macros FROZEN_DEF $frozen_def]
+    set reference $frozen_def
+  }
   if {[dict size [dict get $frozen macros]] == 0} {
-    problem "$frozen_def has no macros to compare"
+    problem "$reference has no macros to compare"
   }
 }
 

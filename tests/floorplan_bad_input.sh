@@ -14,7 +14,7 @@ cp "$placed_def" "$work/placed.def"
 
 # Make sure the checks that the breaks aim at pass on the placed layout
 run_check placed
-for check in macro_orientation pin_edges; do
+for check in utilization macro_orientation pin_edges; do
     if ! grep -q "^check $check: PASS" "$work/placed.log"; then
         echo "FAIL: $check does not pass on the placed layout, so a break cannot be shown"
         exit 1
@@ -45,4 +45,10 @@ if cmp -s "$work/placed.def" "$work/pin.def"; then
 fi
 expect_failure pin pin_edges 'mac_tdata\[5\] is on the east edge, expected west'
 
-echo "PASS: the floorplan check fails on both broken layouts"
+# Hold the placed layout to a starting utilization ten points above its own
+target=${TARGET_UTILIZATION:-48}
+check_environment=(TARGET_UTILIZATION=$(awk -v target="$target" 'BEGIN { print target + 10 }'))
+cp "$work/placed.def" "$work/utilization.def"
+expect_failure utilization utilization "lies outside"
+
+echo "PASS: the floorplan check fails on all three broken inputs"

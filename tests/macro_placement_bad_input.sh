@@ -9,6 +9,9 @@ check_script=macro_placement.tcl
 check_variable=LAYOUT_DEF
 check_title="the macro placement check"
 check_environment=(FROZEN_DEF="$frozen_def")
+if [ -n "${MACRO_TABLE:-}" ]; then
+    check_environment+=(MACRO_TABLE="$MACRO_TABLE")
+fi
 report_lines='^(check |macro placement check|  error|  [0-9]+ macros)'
 
 require_layout "$layout_def" layout
@@ -20,10 +23,16 @@ if ! run_check real "" "" "$layout_def"; then
     exit 1
 fi
 
-# Check that a missing frozen layout fails
+# Check that a missing frozen layout or table fails
 check_environment=(LAYOUT_DEF="$layout_def")
-expect_failure missing frozen_layout "cannot read" "" FROZEN_DEF "$work/missing.def"
-check_environment=(FROZEN_DEF="$frozen_def")
+if [ -n "${MACRO_TABLE:-}" ]; then
+    check_environment+=(FROZEN_DEF="$frozen_def")
+    expect_failure missing frozen_layout "cannot read" "" MACRO_TABLE "$work/missing.txt"
+    check_environment=(FROZEN_DEF="$frozen_def" MACRO_TABLE="$MACRO_TABLE")
+else
+    expect_failure missing frozen_layout "cannot read" "" FROZEN_DEF "$work/missing.def"
+    check_environment=(FROZEN_DEF="$frozen_def")
+fi
 
 # Give a macro's DEF name as the check prints it, escaped for grep
 macro_pattern() {
