@@ -77,7 +77,7 @@ GRADE_STAMP += $(if $(filter-out 4502x718x0,$(CORE_SITES)x$(CORE_ROWS)x$(SPARE_C
 CLUSTER_STAMP := $(if $(filter-out 24,$(GATE_CLUSTER_LIMIT)), gate clusters $(GATE_CLUSTER_LIMIT))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan_swap global_place scan_chains detail_place clock_tree global_route detail_route final gds picture final_picture cell_census equivalence clean FORCE
+.PHONY: all synth floorplan scan_swap global_place scan_chains detail_place clock_tree global_route detail_route final gds picture final_picture congestion_picture cell_census equivalence clean FORCE
 
 all: detail_place picture
 
@@ -112,6 +112,12 @@ $(BUILD)/stamps/picture: $(BUILD)/6_detail_place.odb FORCE
 
 $(BUILD)/6_detail_place.png: $(BUILD)/stamps/picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_detail_place.def openroad -no_splash -exit flow/picture.tcl
+
+# Draw the gcell edges that the global routing stage left over capacity, beside the macros
+congestion_picture: $(BUILD)/8_global_route.odb
+	klayout -zz -r flow/congestion_picture.py -rd layout_def=$(BUILD)/6_detail_place.def \
+		-rd report=$(BUILD)/reports/8_global_route.congestion.rpt -rd lefs="$(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef)" \
+		-rd picture=$(BUILD)/8_global_route.congestion.png
 
 # Draw the final layout
 $(BUILD)/stamps/final_picture: $(BUILD)/10_final.odb FORCE
