@@ -83,10 +83,11 @@ all: detail_place picture
 
 # Rebuild a stage only when the content of its inputs changes. Each stage has a stamp that holds a
 # digest of its inputs and the tool's version, and the stamp is rewritten only when the digest moves.
+# The new digest goes to a file of the make process's own, since two makes may weigh one stamp at once.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $@) changed"; fi
+	@new=$$(mktemp $@.XXXXXX) && { echo "$(2)"; cat $(1); } | sha256sum > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Inputs of $(notdir $@) changed"; fi
 endef
 
 include tools/flow.mk

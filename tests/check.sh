@@ -7,14 +7,14 @@ mkdir -p build/logs
 passed=0
 failed=0
 failures=()
+declare -A jobs
 
-# Run one make target, keeping its log, and count its result
-run_step() {
+# Count one step's result, showing the end of its log when it failed
+count_step() {
     local name=$1
-    shift
+    local status=$2
     local log=build/logs/check_$name.log
-    echo "check $name: started $(date +%T)"
-    if make --no-print-directory "$@" > "$log" 2>&1; then
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "check $name: passed $(date +%T)"
     else
@@ -25,11 +25,34 @@ run_step() {
     fi
 }
 
-# Start the function checks beside the flow, since they share nothing
-echo "check function: started $(date +%T)"
-make --no-print-directory function > build/logs/check_function.log 2>&1 &
-function_job=$!
+# Run one make target, keeping its log, and count its result
+run_step() {
+    local name=$1
+    shift
+    echo "check $name: started $(date +%T)"
+    make --no-print-directory "$@" > "build/logs/check_$name.log" 2>&1
+    count_step "$name" $?
+}
 
+# Start one make target in the background, and collect it later
+start_step() {
+    local name=$1
+    shift
+    echo "check $name: started in the background $(date +%T)"
+    make --no-print-directory "$@" > "build/logs/check_$name.log" 2>&1 &
+    jobs[$name]=$!
+}
+
+collect_step() {
+    local name=$1
+    wait "${jobs[$name]}"
+    count_step "$name" $?
+}
+
+# Place the three levels side by side, each in its own build folder, while the RTL checks run
+start_step layout detail_place picture
+start_step fast_layout GRADE=fast detail_place
+start_step compact_layout GRADE=compact detail_place
 run_step four_state four_state
 run_step four_state_bad_input four_state_bad_input
 run_step result_gate result_gate_check
@@ -38,7 +61,12 @@ run_step winner_check winner_check
 run_step winner_check_bad_input winner_check_bad_input
 run_step served_check served_check
 run_step served_check_bad_input served_check_bad_input
-run_step layout detail_place picture
+collect_step layout
+collect_step fast_layout
+collect_step compact_layout
+
+# Run the function checks beside the checks of the placed layouts
+start_step function function
 run_step equivalence equivalence
 run_step scan_shift scan_shift
 run_step scan_shift_broken scan_shift_broken
@@ -48,22 +76,19 @@ run_step vt_share vt_check
 run_step vt_share_bad_input vt_check_test
 run_step banned_cells banned_cells
 run_step banned_cells_bad_input banned_cells_test
-run_step early early
-run_step fast_bench GRADE=fast function FUNCTION_CHECKS=lock,design,bench
-run_step fast_layout GRADE=fast detail_place
 run_step fast_floorplan GRADE=fast floorplan_check
-run_step fast_early GRADE=fast early
+run_step compact_floorplan GRADE=compact floorplan_check
+run_step compact_floorplan_bad_input GRADE=compact floorplan_check_test
+collect_step function
 
-# Collect the function checks
-if wait "$function_job"; then
-    passed=$((passed + 1))
-    echo "check function: passed $(date +%T)"
-else
-    failed=$((failed + 1))
-    failures+=("function")
-    echo "check function: FAILED $(date +%T), last lines of build/logs/check_function.log:"
-    tail -25 build/logs/check_function.log
-fi
+# Run the early sign-off of each level side by side, and the grade's bench beside them
+start_step early early SIGNOFF_CORES=4
+start_step fast_early GRADE=fast early SIGNOFF_CORES=4
+start_step compact_early GRADE=compact early SIGNOFF_CORES=4
+run_step fast_bench GRADE=fast function FUNCTION_CHECKS=lock,design,bench SIGNOFF_CORES=3
+collect_step early
+collect_step fast_early
+collect_step compact_early
 
 echo "failed checks: ${failures[*]:-none}"
 echo "check: $passed passed, $failed failed"
