@@ -19,6 +19,8 @@ GRADE ?=
 CORE_SITES := 4502
 CORE_ROWS := 718
 TARGET_UTILIZATION := 48
+GRID_UPPER_PITCH := 21.6
+CLOCK_TREE_BUFFERS :=
 SPARE_CELLS := 0
 ifeq ($(GRADE),)
 BUILD := build
@@ -35,13 +37,18 @@ KIT := update
 CORE_SITES := 4081
 CORE_ROWS := 653
 TARGET_UTILIZATION := 58.8
+GRID_UPPER_PITCH := 10.8
+CLOCK_TREE_BUFFERS := $(foreach size,3 4f 5 6f 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 SPARE_CELLS := 1
 else
 $(error GRADE is empty for release 1.0, fast for the 1.2 GHz grade or compact for the compact derivative, not "$(GRADE)")
 endif
 export BUILD
-# The floorplan takes the core's size in sites and rows, and the scan chain stage adds spare cells where asked
-export CORE_SITES CORE_ROWS SPARE_CELLS
+# The floorplan takes the core's size in sites and rows and the pitch of the M7 and M8 straps, and the scan chain
+# stage adds spare cells where asked
+export CORE_SITES CORE_ROWS GRID_UPPER_PITCH SPARE_CELLS
+# The clock tree takes the buffers that the build names, or chooses its own
+export CLOCK_TREE_BUFFERS
 # The constraints take core_clk's period, and the crossing bounds with it, from CORE_PERIOD
 export CORE_PERIOD
 
@@ -69,12 +76,12 @@ endif
 GATE_CLUSTER_LIMIT ?= 24
 export GATE_CLUSTER_LIMIT
 
-# What a stage's stamp holds beside its inputs: nothing for release 1.0, else the period and the kit, the outline
-# and the spare cells where they are not release 1.0's, and for the clock tree stage the cluster size where it is
-# not the default
+# What a stage's stamp holds beside its inputs: nothing for release 1.0, else the period and the kit, the outline,
+# the grid and the spare cells where they are not release 1.0's, and for the clock tree stage the cluster size and
+# the tree buffers where they are not the default
 GRADE_STAMP := $(if $(filter-out 941,$(CORE_PERIOD))$(filter-out installed,$(KIT)), period $(CORE_PERIOD) kit $(KIT))
-GRADE_STAMP += $(if $(filter-out 4502x718x0,$(CORE_SITES)x$(CORE_ROWS)x$(SPARE_CELLS)),outline $(CORE_SITES) by $(CORE_ROWS) spares $(SPARE_CELLS))
-CLUSTER_STAMP := $(if $(filter-out 24,$(GATE_CLUSTER_LIMIT)), gate clusters $(GATE_CLUSTER_LIMIT))
+GRADE_STAMP += $(if $(filter-out 4502x718x21.6x0,$(CORE_SITES)x$(CORE_ROWS)x$(GRID_UPPER_PITCH)x$(SPARE_CELLS)),outline $(CORE_SITES) by $(CORE_ROWS) grid $(GRID_UPPER_PITCH) spares $(SPARE_CELLS))
+CLUSTER_STAMP := $(if $(filter-out 24,$(GATE_CLUSTER_LIMIT)), gate clusters $(GATE_CLUSTER_LIMIT))$(if $(CLOCK_TREE_BUFFERS), tree buffers $(CLOCK_TREE_BUFFERS))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan_swap global_place scan_chains detail_place clock_tree global_route detail_route final gds picture final_picture congestion_picture cell_census equivalence clean FORCE

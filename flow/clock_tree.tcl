@@ -154,22 +154,33 @@ foreach inst $macros {
 # Build both trees, with clock wires estimated on M5 rather than by the platform's clock value
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 30
+set tree_options {}
+if {[info exists ::env(CLOCK_TREE_BUFFERS)] && $::env(CLOCK_TREE_BUFFERS) ne ""} {
+    set tree_options [list -buf_list $::env(CLOCK_TREE_BUFFERS)]
+}
+clock_tree_synthesis -max_skew 30 {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Collect the core_clk tree nets ahead of the clock gates
+# Collect the core_clk tree nets ahead of the clock gates. The tree may be built from inverters, so it is
+# followed through them too, and only the nets of the clock's own polarity are kept.
 proc ungated_tree_nets {} {
     set found {}
-    set nets [list [[$::block findBTerm core_clk] getNet]]
+    set nets [list [list [[$::block findBTerm core_clk] getNet] 0]]
     while {[llength $nets]} {
-        set net [lindex $nets 0]
+        lassign [lindex $nets 0] net inverted
         set nets [lrange $nets 1 end]
-        lappend found $net
+        if {!$inverted} {
+            lappend found $net
+        }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm Y] getNet]
+            if {[$iterm isOutputSignal]} continue
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] $inverted]
+            } elseif {[string match INV* $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
             }
         }
     }
@@ -245,6 +256,7 @@ foreach inst $macros {
                 set best [list $net $cost $arrival $location]
             }
         }
+        if {$best eq {}} break
         lassign $best net cost arrival location
         lappend tried $net
         [$tap_buffer findITerm A] disconnect

@@ -25,7 +25,8 @@ set grid_dbu [$grid_block getDbUnitsPerMicron]
 set flags_box [$flags_macro getBBox]
 set flags_centre [expr {([$flags_box yMin] + [$flags_box yMax]) / 2.0 / $grid_dbu}]
 set grid_bottom [expr {double([[$grid_block getCoreArea] yMin]) / $grid_dbu}]
-set m8_offset [expr {fmod($flags_centre - 1.6 - $grid_bottom, 21.6)}]
+set upper_pitch $::env(GRID_UPPER_PITCH)
+set m8_offset [expr {fmod($flags_centre - 1.6 - $grid_bottom, $upper_pitch)}]
 
 # Cell rails, M5 and M6 straps, M7 straps between signal tracks, and an M8 and M9 mesh with the block pins
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -33,8 +34,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset $m8_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $upper_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $upper_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
