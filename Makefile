@@ -303,14 +303,16 @@ macro_table:
 	@sed -n -E 's/^ *- (\S+) (fakeram\S+) \+ (FIXED|FIRM|PLACED) \( (-?[0-9]+) (-?[0-9]+) \) (\S+) ;/\1 \2 \4 \5 \6/p' $(MACRO_DEF) \
 		| sed 's/\\//g' | awk '{ printf "%-32s %-16s %8.3f %8.3f %s\n", $$1, $$2, $$3 / 1000, $$4 / 1000, $$5 }'
 
-# Build the three databases to GDS (release 1.0's frozen block and ECO, and the 1.2 GHz grade), run the
-# sign-off command and the project's checks on each and write the hand-off views, outside CI.
-# The frozen block's flow and the grade's run side by side first, at their own thread counts, and the database
-# parts after them only check that each database stands. The project's checks and the hand-off views then run
+# Build the four databases to GDS (release 1.0's frozen block and ECO, the 1.2 GHz grade and the compact
+# derivative), run the sign-off command and the project's checks on each and write the hand-off views, outside CI.
+# The flows of the frozen block, the grade and the derivative run side by side first, at their own thread counts,
+# and the database parts after them only check that each database stands. Release 1.0's and the grade's routed
+# layouts are compared with the digests of runs r10 and r13. The project's checks and the hand-off views then run
 # in the background while the sign-off runs go one after the other, since each of those needs about 36 GB at
 # its peak. A part runs even when an earlier one failed, unless its database did not build, and only
 # SIGNOFF PASS counts as a pass. SIGNOFF_FLAGS adds options to every run (such as --release).
 FAST_CONFIG := signoff/$(DESIGN)_fast.toml
+COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_RESULTS := $(BUILD)/signoff/results.txt
 PROJECT_RESULTS := $(BUILD)/signoff/project_checks.txt
@@ -322,22 +324,26 @@ project_checks:
 	$(call run_part,$(PROJECT_RESULTS),final_checks,,$(MAKE) --no-print-directory final_checks)
 	$(call run_part,$(PROJECT_RESULTS),eco_checks,,$(MAKE) --no-print-directory eco_checks)
 	$(call run_part,$(PROJECT_RESULTS),fast_checks,,$(MAKE) --no-print-directory fast_checks)
+	$(call run_part,$(PROJECT_RESULTS),compact_checks,,$(MAKE) --no-print-directory compact_checks)
 	$(call run_part,$(PROJECT_RESULTS),handoff,,$(MAKE) --no-print-directory handoff handoff_bad_input)
 	$(call end_parts,$(PROJECT_RESULTS),The project's checks and the hand-off views)
 
 signoff:
 	$(call start_parts,$(SIGNOFF_RESULTS))
-	@rm -f $(FINAL_RESULTS) $(ECO_RESULTS) $(FAST_RESULTS) $(PROJECT_RESULTS) $(BUILD)/signoff/*_signoff.log
-	$(call run_part,$(SIGNOFF_RESULTS),frozen_and_fast_flows,,$(MAKE) --no-print-directory -j 2 gds fast_gds)
+	@rm -f $(FINAL_RESULTS) $(ECO_RESULTS) $(FAST_RESULTS) $(COMPACT_RESULTS) $(PROJECT_RESULTS) $(BUILD)/signoff/*_signoff.log
+	$(call run_part,$(SIGNOFF_RESULTS),level_flows,,$(MAKE) --no-print-directory -j 3 gds fast_gds compact_gds)
 	$(call run_part,$(SIGNOFF_RESULTS),frozen_database,,$(MAKE) --no-print-directory gds)
 	$(call run_part,$(SIGNOFF_RESULTS),eco_database,,$(MAKE) --no-print-directory eco)
 	$(call run_part,$(SIGNOFF_RESULTS),fast_database,,$(MAKE) --no-print-directory fast_gds)
+	$(call run_part,$(SIGNOFF_RESULTS),compact_database,,$(MAKE) --no-print-directory compact_gds)
 	$(call run_part,$(SIGNOFF_RESULTS),digests,eco_database,sha256sum --strict -c runs/r10_release/digests.sha256)
+	$(call run_part,$(SIGNOFF_RESULTS),fast_digests,fast_database,sha256sum --strict -c runs/r13_fast_signoff/digests.sha256)
 	@echo "=== project checks: started in the background $$(date -u +%T), log in $(BUILD)/signoff/project_checks.log"
 	@$(MAKE) --no-print-directory project_checks > $(BUILD)/signoff/project_checks.log 2>&1 & echo $$! > $(PROJECT_PID)
 	$(call run_part,$(SIGNOFF_RESULTS),frozen_signoff,frozen_database,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) 2>&1 | tee $(BUILD)/signoff/frozen_signoff.log && tail -n 1 $(BUILD)/signoff/frozen_signoff.log | grep -q '^SIGNOFF PASS')
 	$(call run_part,$(SIGNOFF_RESULTS),eco_signoff,eco_database,signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco 2>&1 | tee $(BUILD)/signoff/eco_signoff.log && tail -n 1 $(BUILD)/signoff/eco_signoff.log | grep -q '^SIGNOFF PASS')
 	$(call run_part,$(SIGNOFF_RESULTS),fast_signoff,fast_database,signoff run $(FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_fast 2>&1 | tee $(BUILD)/signoff/fast_signoff.log && tail -n 1 $(BUILD)/signoff/fast_signoff.log | grep -q '^SIGNOFF PASS')
+	$(call run_part,$(SIGNOFF_RESULTS),compact_signoff,compact_database,signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_compact 2>&1 | tee $(BUILD)/signoff/compact_signoff.log && tail -n 1 $(BUILD)/signoff/compact_signoff.log | grep -q '^SIGNOFF PASS')
 	@echo "=== project checks: waiting for the background run"; while kill -0 $$(cat $(PROJECT_PID)) 2> /dev/null; do sleep 20; done
 	@tail -n 30 $(BUILD)/signoff/project_checks.log
 	@cat $(PROJECT_RESULTS) >> $(SIGNOFF_RESULTS)
