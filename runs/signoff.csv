@@ -15,6 +15,22 @@ psaltery_tte,setup_slack_ns,0.087167
 psaltery_tte,synth_cells,52840
 psaltery_tte,timed_endpoints,92717
 psaltery_tte,wire_length_um,879309
+psaltery_tte_compact,bench_accepted_beats_per_kcycle,1000
+psaltery_tte_compact,bench_first_beat_latency_cycles,25
+psaltery_tte_compact,bench_recovery_worst_beats_per_kcycle,1000
+psaltery_tte_compact,cell_area_um2,12999.4
+psaltery_tte_compact,core_area_um2,38854.1
+psaltery_tte_compact,die_area_um2,39913.1
+psaltery_tte_compact,excepted_endpoints,340
+psaltery_tte_compact,exceptions,12
+psaltery_tte_compact,hold_slack_ns,0.002354
+psaltery_tte_compact,max_delays_ns,0.941
+psaltery_tte_compact,period_ns,0.941
+psaltery_tte_compact,power_mw,86.7913
+psaltery_tte_compact,setup_slack_ns,0.099475
+psaltery_tte_compact,synth_cells,53772
+psaltery_tte_compact,timed_endpoints,92391
+psaltery_tte_compact,wire_length_um,889320
 psaltery_tte_eco,bench_accepted_beats_per_kcycle,1000
 psaltery_tte_eco,bench_first_beat_latency_cycles,25
 psaltery_tte_eco,bench_recovery_worst_beats_per_kcycle,1000
