@@ -377,7 +377,7 @@ end_utilization_check:
 	ROUTED_DEF=$(ROUTED_DEF) openroad -exit -no_init checks/end_utilization.tcl
 
 end_utilization_check_test: $(BUILD)/6_detail_place.odb
-	PLACED_DEF=$(PLACED_DEF) ROUTED_DEF=$(ROUTED_DEF) tests/utilization_bad_input.sh
+	PLACED_DEF=$(PLACED_DEF) ROUTED_DEF=$(ROUTED_DEF) TARGET_UTILIZATION=$(TARGET_UTILIZATION) tests/utilization_bad_input.sh
 
 vt_check: $(BUILD)/6_detail_place.odb
 	LAYOUT_DEF=$(CELLS_DEF) openroad -exit -no_init checks/vt_share.tcl
