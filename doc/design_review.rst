@@ -4,7 +4,8 @@ Psaltery-TTE design review
 The plan was reviewed by working concrete cases through it, before any
 design work (R1 to R16) and again during the first full pass (R17 to
 R20). The 1.2 GHz grade's budgets were reviewed before its limits were
-fixed (S1 to S4). This table keeps each fault that a case showed, how serious it is,
+fixed (S1 to S4), and the compact derivative's plan before its work began
+(C1 to C7). This table keeps each fault that a case showed, how serious it is,
 the change made to the plan or the reason for none, and the bench run or
 flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
 
@@ -274,3 +275,65 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
        with ``core_clk`` at 0.833 ns as period and target.
      - Run r13: the grade's power figure, 98.3 mW at TT, from the workload
        at 0.833 ns, with its IR drop of 2.05% on VDD and 1.61% on VSS.
+   * - C1
+     - A core of 220.7 by 176.5 um with the die margins gives a die of
+       40,014 um² (40,031 um² on the grid), over the 40,000 um² ceiling.
+     - serious
+     - The ceiling is on the die, so the core is at most about 38,940 um².
+       The outline is derived from the die: 653 rows by 4,081 sites, a die
+       of 222.966 by 179.010 um (39,913 um², 1.2456 to 1).
+     - Runs r16 and r17: the floorplan check (58.76% against 58.8% within
+       2 points, aspect ratio 1.2499) with its bad-input test, and the
+       sign-off ``goals`` check of ``die_area_um2``.
+   * - C2
+     - Spare flops with a tied clock are unclocked registers for timing and
+       flops on no chain for the scan check, however they are tied.
+     - serious
+     - Each spare flop is an SDFHx2 on ``core_clk`` from the tree, with D
+       tied low, stitched into the chain of its strip.
+     - Runs r16 and r17: the scan shift simulation through all 16 chains
+       with the 52 spare flops in them, the sign-off ``constrained`` and
+       ``slack`` checks, and the spare count in the cell census.
+   * - C3
+     - A spare group with MUX2, AOI22 and OAI22 above x1 or BUFx2 names
+       cells that the kit lacks or the update bans.
+     - serious
+     - The group is listed by cell, all LVT: NAND2x2, NOR2x2, INVx2,
+       AOI22x1, OAI22x1, XOR2x2, AO22x2 with the group's inverter as a
+       multiplexer, BUFx4 and SDFHx2, with TIEHIx1 and TIELOx1.
+     - Run r17: the banned cell check on the final layout (0 instances)
+       with its bad-input test, and the census's spare cells (572).
+   * - C4
+     - On the updated kit the grade's final stage left a macro 51.6 ps
+       ahead, and only the ECO stages' tap move closed it.
+     - serious
+     - The derivative closes the window in its own flow. Its tree keeps to
+       SLVT buffers, the tap search follows inverter pairs, and the final
+       stage's sizing brings every macro into the window, so no ECO stage
+       is needed.
+     - Run r17: each macro's arrival after the tree and after the final
+       stage in its record, and the clock targets check of ``make
+       compact_checks`` with its bad-input test.
+   * - C5
+     - The same power on 17% less area would raise the block's own drop
+       to about 1.7% and shrink the chip's share of the 3%.
+     - serious
+     - The M7 and M8 straps go to a 10.8 um pitch.
+     - Run r16 (release 1.0's grid, 1.87% and 1.26%) against run r17, and
+       the derivative's section of the integration notes.
+   * - C6
+     - A missed outline released as signed off cannot pass, since the
+       locked goal gives SIGNOFF OPEN at best.
+     - minor
+     - A missed outline would go to ``signoff/pending`` and the README would
+       say that the derivative is not signed off. The derivative met the
+       ceiling with its first outline, so this did not arise.
+     - The release run's verdict for ``psaltery_tte_compact``.
+   * - C7
+     - Wrong figures: 581 ``mac_`` pins, 50.3% as release 1.0's final
+       utilization, and the ``cls_`` spread.
+     - minor
+     - The figures are 580 pins, 50.0% (frozen) and 50.4% (ECO), and about
+       79 um for the ``cls_`` pins, 0.129 um a pin.
+     - Run r16: the floorplan check's pin edges (580 west, 611 east over
+       78.4 um, mean 0.128 um).

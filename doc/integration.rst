@@ -21,8 +21,9 @@ which bans the smallest inverters, NAND2 and NOR2 cells, the x2 buffers and
 the SLVT XOR, XNOR and full adders, and raises wire capacitance by 10% on M1
 to M3 and 6% on M4 to M7. The ECO database replaces the frozen one once it
 is signed off, which run r09 did. A third database, the 1.2 GHz grade,
-takes the same place at a faster clock (see Speed grade 1.2 GHz). Sections
-before that one give release 1.0's figures.
+takes the same place at a faster clock (see Speed grade 1.2 GHz). A fourth,
+the compact derivative, needs a smaller place of its own (see Compact
+derivative). Sections before those two give release 1.0's figures.
 
 The ECO keeps the outline, the macros and every pin. In the routed ECO
 layout of run r09 the pin section is identical to the frozen layout's,
@@ -559,3 +560,173 @@ SLVT, the clock targets, the scan shift through all 16 chains, the
 equivalence proof and the four-state start-up. The testbench measured a
 latency of 25 cycles and 1,000 beats per 1,000 cycles. The grade's views
 have not been timed in a chip.
+
+Compact derivative
+------------------
+
+The compact derivative (level ``psaltery_tte_compact``) is the same block
+with ``core_clk`` at 941 ps in an outline 17% smaller, for a chip that
+places two instances. It has the same top module, ``psaltery_tte``, and the
+same ports, clocks, modes and port budgets as release 1.0, and it is built
+on the updated kit from synthesis on. ``make compact_gds`` builds it in
+``build/compact``, and it closes in its own flow, so no ECO stage follows.
+Its figures come from its sign-off run (run r17) on the layout of commit
+10d2edc.
+
+=============================== ======================================= ==================================
+Kept from release 1.0           Section                                 Held by
+=============================== ======================================= ==================================
+Pin edges and pin order         Signal pins                             sign-off against release 1.0's ECO
+                                                                        layout, 0 changes
+Port budgets and drivers        Port budgets                            the same constraints
+Clocks, resets and modes        Clocks, Resets                          the same constraints
+16 scan chains on the same pins Scan                                    the scan shift check
+Macro arrangement               Outline and macros                      the derivative's macro table
+=============================== ======================================= ==================================
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 222.966 by 179.010 um (39,913 um², 1.2456 to 1), so the two
+instances take 79,826 um² of the chip, 16,764 um² less than release 1.0.
+The core lies 1.296 um inside the west and east edges and 1.350 um inside
+the north and south edges. The pins keep release 1.0's layers, edges and
+order, spread over the shorter edges.
+
+===================== ===== ===== ==== ====================
+Port                  Edge  Layer Bits Span (um)
+===================== ===== ===== ==== ====================
+``mac_tdata[511:0]``  West  M4    512  1.500 to 177.228
+``mac_tkeep[63:0]``   West  M4    64   3.948 to 177.516
+``mac_tvalid``        West  M4    1    89.052
+``mac_tready``        West  M4    1    89.340
+``mac_tlast``         West  M4    1    89.676
+``mac_tuser``         West  M4    1    89.964
+``cls_tdata[511:0]``  East  M4    512  50.220 to 128.508
+``cls_tkeep[63:0]``   East  M4    64   51.228 to 128.604
+``cls_tvalid``        East  M4    1    87.228
+``cls_tready``        East  M4    1    87.372
+``cls_tlast``         East  M4    1    87.468
+``cls_tuser[31:0]``   East  M4    32   87.612 to 91.596
+``reg_clk``           North M5    1    5.628
+``reg_rst_n``         North M5    1    6.300
+``reg_req``           North M5    1    6.972
+``reg_we``            North M5    1    7.596
+``reg_addr[15:0]``    North M5    16   8.268 to 18.156
+``reg_wdata[31:0]``   North M5    32   18.828 to 39.324
+``reg_ack``           North M5    1    39.996
+``reg_rdata[31:0]``   North M5    32   40.620 to 61.116
+``scan_in[15:0]``     South M5    16   92.076 to 129.756
+``scan_out[15:0]``    South M5    16   93.180 to 130.908
+``scan_en``           South M5    1    110.364
+``core_rst_n``        South M5    1    111.468
+``core_clk``          South M5    1    112.620
+===================== ===== ===== ==== ====================
+
+The ``cls_`` pins lie 0.128 um apart on average (least 0.096 um), about
+2.7 M4 tracks, and the ``mac_`` pins 0.304 um. The supply pins are the M9
+straps over their whole length, as in release 1.0: 10 VDD straps with west
+edges at 7.696 + 21.6 k um (k = 0 to 9) and 11 VSS straps at
+4.496 + 21.6 k um (k = 0 to 10), each 1.6 um wide, from y = 1.341 um to
+about 178 um.
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+============ ====== ===================================== ===========================
+Clock        Period Mean arrival at the port registers,   Release 1.0 ECO (run r09),
+                    SS / TT / FF                          SS / TT / FF
+============ ====== ===================================== ===========================
+``core_clk`` 941 ps 226.6 / 174.4 / 146.8 ps              259.7 / 199.7 / 167.7 ps
+``reg_clk``  10 ns  64.1 / 47.5 / 39.1 ps                 77.1 / 56.6 / 46.0 ps
+============ ====== ===================================== ===========================
+
+The derivative's tree is shorter than release 1.0's, so its ``core_clk``
+arrives about 33 ps earlier at SS. The port budgets count from these
+arrivals, so balance the chip's registers that face the ports against the
+derivative's own figures. At SS the insertion delay runs from 211.9 to
+240.6 ps, the skew is 28.7 ps, and the port registers lie within 13.1 ps
+of the mean (sign-off allows 47.05 ps, 5% of 941 ps). The macro clocks lead
+their registers by 33.0 to 47.7 ps.
+
+===== ====== ========= ========= ================ ===============
+Mode  Corner Setup WNS Hold WNS  Setup, read-back Hold, read-back
+===== ====== ========= ========= ================ ===============
+func  SS     +99.5 ps  +18.4 ps  +92.6 ps         +18.5 ps
+func  TT     +248.3 ps +9.1 ps   +248.5 ps        +8.9 ps
+func  FF     +305.7 ps +2.4 ps   +307.0 ps        +2.3 ps
+shift SS     +763.0 ps +18.4 ps  +760.8 ps        +18.5 ps
+shift TT     +818.7 ps +9.1 ps   +817.4 ps        +8.9 ps
+shift FF     +846.8 ps +2.4 ps   +845.6 ps        +2.3 ps
+===== ====== ========= ========= ================ ===============
+
+TNS is 0 in every mode and corner. The read-back columns are the layout
+tool's timing of the handed-off views. Hold at FF has 2.4 ps, less than
+release 1.0's 2.9 ps, so keep the chip's hold margin at the ports as
+Port budgets says.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+================================== =================== ===================
+Figure, TT, workload               Release 1.0 ECO     Derivative (r17)
+================================== =================== ===================
+Power (estimate)                   88.5 mW             86.8 mW
+Clock network                      10.9 mW             8.9 mW
+Current, one and two instances     126.4 mA, 253 mA    124.0 mA, 248 mA
+Power density over the die         1.83 W/mm²          2.17 W/mm²
+Block's drop, VDD                  9.75 mV (1.39%)     6.37 mV (0.91%)
+Block's drop, VSS                  8.34 mV (1.19%)     5.99 mV (0.86%)
+Left for the chip's grid, VDD      11.3 mV (1.61%)     14.6 mV (2.09%)
+Left for the chip's grid, VSS      12.7 mV (1.81%)     15.0 mV (2.14%)
+================================== =================== ===================
+
+The same power on 17% less area is 19% more power density. The derivative's
+grid has M7 and M8 straps at 10.8 um for each net instead of 21.6 um, so
+the block's own drop falls below release 1.0's and the chip's grid keeps a
+larger share of the 3%. The M9 supply pins stay at 21.6 um, so the chip
+joins them as before. The power includes 66.7 mW in the macros, an
+estimate as in Typical-only SRAM views.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 52 spare groups of 11 cells (572 cells), one at each
+point of a 22 um grid over the core that no macro covers, from 11 um inside
+the core's south-west corner. The specification lists the cells of a
+group. Each instance is named ``spare_<group>_<cell>``, with ``<cell>`` one
+of ``nand``, ``nor``, ``inv``, ``aoi``, ``oai``, ``xor``, ``mux``, ``buf``,
+``flop``, ``tiehi`` and ``tielo``, and the DEF and netlist of the hand-off
+give each one's place. Every gate input is tied to its group's TIEHI or
+TIELO cell, and every gate output is open. The spare flop is an SDFHx2
+clocked by ``core_clk`` from the tree, with D on the group's TIELO, its scan
+enable on ``scan_en`` and its scan input and output in the chain of its
+strip.
+
+A metal-only fix uses them by changing wires and vias alone:
+
+1. Pick the group nearest the logic to be changed.
+2. Cut the gate input's wire to the tie cell and wire the input to the new
+   source. Wire the gate's output to the new load, whose old driver is cut.
+3. To use the flop, cut its D from the TIELO and wire it to the new data,
+   and take its QN where the register is needed. Its clock and scan enable
+   already sit on the tree and on ``scan_en``, and its scan input and
+   output must stay in the chain so that the chain keeps its length.
+4. Route only the changed nets, keep every cell where it stands, and check
+   the result against the derivative's release with the sign-off
+   command's ``[frozen]`` ``base_layers``.
+
+The gates and ties are marked ``dont_touch``, so that repair and sizing in
+the flow left them as placed.
+
+Views
+~~~~~
+
+``make handoff`` also writes the derivative's views under
+``build/handoff/compact/``, with the file names and contents of Hand-off
+views, and reads them back: 64,846 cells and 1,311 ports in the netlist, and
+an abstract of 222.966 by 179.010 um. Each timing model is written in a
+session with its own corner alone loaded, from the functional constraints
+without ``set_driving_cell``. The read-back finds 602 drivers without
+parasitics, none with a load. They are outputs left open, 416 of them the
+spare gates' outputs.

@@ -1052,3 +1052,196 @@ by 13%, to 8.0 mW. The grade chooses its gate clusters with clock power and
 hold repair both in view. Clusters of 48 registers would save 2.0 mW of
 the grade's 11.1 mW of clock power and cost 806 more hold buffers, so the
 grade keeps release 1.0's 24 (run r13).
+
+Compact derivative
+------------------
+
+The compact derivative is the same block in a smaller outline, for chips
+that place two instances and count every square micron twice. Its level is
+``psaltery_tte_compact``. It keeps the top module ``psaltery_tte``, the
+released RTL with ``HEADER_BYTES`` = 80, the testbench, the ports and port
+prefixes, the clocks (``core_clk`` at 941 ps and ``reg_clk``), the modes
+``func`` and ``shift``, the port budgets and the clock targets of release
+1.0. It is built on the updated kit from synthesis on, so no layout of it
+may hold a banned instance, and it carries spare cells for a later
+metal-only fix. Its die may take at most 40,000 um², 17% below release
+1.0's 48,295 um².
+
+You build the derivative with ``make compact_gds``, which runs the flow with
+``GRADE=compact``. That sets ``KIT=update``, the core of 4,081 sites by 653
+rows, the denser upper grid, the clock tree's buffers and the spare cells,
+and builds in ``build/compact``. ``make`` without ``GRADE`` still builds
+release 1.0. The derivative closes in its own flow, so its layout is the
+final stage's and no ECO stage follows.
+
+Outline
+~~~~~~~
+
+The outline follows the formula of Outline, but the die ceiling sets the
+core instead of a starting utilization. With the margins of 24 sites east
+and west and 5 rows north and south, a core of height ``H`` at 1.25 to 1
+gives a die of (1.25 H + 2.592) by (H + 2.7) um. That is 40,000 um² at
+``H`` = 176.50 um, so:
+
+.. code-block:: text
+
+   H_core = 176.50 um, down to whole rows: 653 rows, 176.310 um
+   W_core = 1.25 * H_core = 220.39 um, down to whole sites: 4,081 sites, 220.374 um
+   die    = 222.966 by 179.010 um = 39,913 um²
+   u      = (A_cells + A_macros) / A_core
+
+================================= ====================================
+Quantity                          Value
+================================= ====================================
+``A_cells``, placed (run r16)     12,330 um²
+``A_macros``                      10,499.6 um²
+Core area                         38,854 um², aspect ratio 1.2499
+Starting utilization              58.8%
+Die                               222.966 by 179.010 um, aspect ratio 1.2456
+================================= ====================================
+
+``A_cells`` comes from the derivative's own placement on the updated kit at
+``HEADER_BYTES`` = 80, with the scan flops, clock gates, port and repair
+buffers, taps and spare cells. The standard cells take 32% of the core
+beside the macros, against 26% in release 1.0. The floorplan check accepts
+56.8% to 60.8% on the placed design, and the aspect ratio within 1% of
+1.25.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The macros keep release 1.0's arrangement and orientations, and the
+floorplan script places them by query from the smaller core with the same
+gaps: the bank column stands 20 um west of the north-east buffer pair, with
+the 16.2 um lookup channel between its two stacks, and the buffer pairs
+keep their 20 um channels. The bank column (84.0 + 42.0 = 126.0 um) leaves
+about 50 um below it for the key and hash units. The project's macro check
+holds the derivative's macros to the table that ``make macro_table`` writes
+from its layout (``checks/compact_macro_table.txt``).
+
+============================== ================ ======== ===================
+Macro                          Master           Orient.  Lower left (um)
+============================== ================ ======== ===================
+``u_delay_buffer/u_data0``     fakeram7_64x256  MY       135.108, 130.704
+``u_delay_buffer/u_data1``     fakeram7_64x256  R0       188.406, 130.704
+``u_delay_buffer/u_data2``     fakeram7_64x256  R180     135.108, 1.368
+``u_delay_buffer/u_data3``     fakeram7_64x256  MX       188.406, 1.368
+``u_delay_buffer/u_flags``     fakeram7_64x21   MY       135.108, 83.712
+``u_lookup/u_bank0_key``       fakeram_256x128  MY       65.448, 93.456
+``u_lookup/u_bank0_rest``      fakeram_256x64   MY       65.448, 51.312
+``u_lookup/u_bank1_key``       fakeram_256x128  R0       98.388, 93.456
+``u_lookup/u_bank1_rest``      fakeram_256x64   R0       98.388, 51.312
+============================== ================ ======== ===================
+
+The pins keep release 1.0's edges and order, spread over the shorter edges
+by the same script. The sign-off configuration holds the pin order to
+release 1.0's ECO layout in its ``[frozen]`` table.
+
+===== ===== ================== ==================
+Edge  Pins  Span (um)          Pitch, least/mean
+===== ===== ================== ==================
+West  580   1.500 to 177.516   0.288 / 0.304 um
+East  611   50.220 to 128.604  0.096 / 0.128 um
+North 85    5.628 to 61.116    0.624 / 0.661 um
+South 35    92.076 to 130.908  1.104 / 1.142 um
+===== ===== ================== ==================
+
+The ``cls_`` pins take 78.4 um between the delay buffer stacks, 2.7 M4
+tracks a pin. The walker's window and the byte shifter from the delay
+buffer to the east pins are the crowded parts. At global routing the
+derivative left 74 gcell edges over their adjusted capacity by 76 tracks
+on release 1.0's grid (run r16), all with free tracks and all at macro pin
+edges, against 67 by 68 in release 1.0, and detailed routing ended clean.
+
+Spare cells
+~~~~~~~~~~~
+
+A later fix of the derivative may change metal only, so the base layers
+must already hold the cells that it needs. The scan chain stage adds a
+spare group at each point of a 22 um grid over the core that no macro or
+halo covers, 52 groups in all. Each group holds, all in LVT:
+
+=============== ====== =====================================================
+Cell            Inputs Use in a fix
+=============== ====== =====================================================
+``NAND2x2``     TIEHI  two-input gate
+``NOR2x2``      TIELO  two-input gate
+``INVx2``       TIELO  inverter, or the select inverter of the AO22
+``AOI22x1``     TIEHI  and-or-invert
+``OAI22x1``     TIEHI  or-and-invert
+``XOR2x2``      TIELO  compare or parity
+``AO22x2``      TIELO  two-input multiplexer with the group's inverter
+``BUFx4``       TIELO  buffer for a longer wire
+``SDFHx2``      D low  register, on ``core_clk`` and in its strip's chain
+``TIEHIx1``     \-     holds the inputs of the NAND, AOI and OAI
+``TIELOx1``     \-     holds the other inputs and the flop's D
+=============== ====== =====================================================
+
+That is 11 cells a group and 572 cells in all, 0.9% of the derivative's
+64,837 cells (run r17). The kit has no MUX2, and AOI22 and OAI22 stop at x1, so the group
+uses the AO22 with its inverter as the multiplexer. BUFx2 is banned by the
+update, so the buffer is a BUFx4. Gate outputs are left open. Each spare
+flop is clocked by ``core_clk`` from the tree, holds its D low and sits in
+the scan chain of its strip, so timing sees no unclocked register and the
+scan check no flop off a chain. A fix uses a flop by rewiring only its D
+and Q. The instances are named ``spare_<group>_<cell>``, and sizing and
+repair leave the gates and ties alone (``dont_touch``). The cell census
+counts them apart.
+
+Power grid
+~~~~~~~~~~
+
+The same 86 mW on 17% less area raises the power density by 21%, so on
+release 1.0's grid the derivative dropped 1.87% (13.1 mV) on VDD and 1.26%
+(8.8 mV) on VSS (run r16), against release 1.0's 1.39% and 1.19%. The
+worst points lay at the south end of the channel between the south-east
+delay buffer macros. The derivative halves the pitch of the M7 and M8
+straps, to 10.8 um for each net, which gives every M6 strap a feed every
+10.8 um. M7 straps then take about 10% of the M7 tracks. The other layers
+and the macro grids are those of Power grid, and the supply pins are still
+the M9 straps at 21.6 um. With it the block drops 0.91% (6.4 mV) on VDD and
+0.86% (6.0 mV) on VSS (run r17), below release 1.0's figures, so the chip's
+grid keeps 2.09% and 2.14% of the shared 3%. The locked limit stays 3% on
+each rail.
+
+Clock
+~~~~~
+
+The clock targets of Clock plan hold: skew at most 40 ps, insertion at most
+300 ps and the macro clock pins 30 to 50 ps ahead of the registers beside
+them. On the derivative's placement the tree builder chose LVT buffers with
+SLVT inverters, which gave 35.2 ps of skew and left one macro 52.0 ps
+ahead after the final stage. The derivative's tree therefore keeps to the
+SLVT buffers that release 1.0's tree uses (``BUFx3`` to ``BUFx24``), and
+the tap search of the clock tree stage follows the tree through inverter
+pairs.
+
+Results
+~~~~~~~
+
+The derivative passed its whole sign-off in run r17 (layout of 10d2edc),
+29 checks, on the updated kit in both modes at SS, TT and FF.
+
+=================================== ======================= =======================
+Figure                              Derivative (r17)        Release 1.0 ECO (r09)
+=================================== ======================= =======================
+Die area                            39,913 um²              48,295 um²
+Setup WNS, func, SS / TT / FF       +99.5 / +248.3 /        +22.0 / +255.8 /
+                                    +305.7 ps               +302.1 ps
+Hold WNS, SS / TT / FF              +18.4 / +9.1 / +2.4 ps  +20.4 / +9.6 / +2.9 ps
+Power at TT, workload (estimate)    86.8 mW                 88.5 mW
+Clock power at TT                   8.9 mW                  10.9 mW
+Static drop, VDD / VSS              0.91% / 0.86%           1.39% / 1.19%
+Cells                               64,837                  63,468
+SLVT share                          5.43%                   6.9%
+Skew, insertion at SS               28.7 ps, 211.9 to       37.3 ps, up to
+                                    240.6 ps                282.1 ps
+Macro clocks ahead                  33.0 to 47.7 ps         32.4 to 41.2 ps
+Hold buffers                        2,806                   2,532 + 180
+=================================== ======================= =======================
+
+The derivative's setup slack at SS is 77 ps more than the ECO database's,
+because it is synthesized and placed on the updated kit from the start and
+its wires are shorter. Its hold buffers all come from the flow. The bench's
+figures are those of release 1.0: a latency of 25 cycles and 1,000 beats
+per 1,000 cycles, also after each stall.
