@@ -12,16 +12,7 @@ patch_file=$repo/tests/cases/cls_tlast_no_reset.patch
 copy_patched_rtl "$work" "$patch_file"
 
 # Run the check on the copy, which must fail on cls_tlast
-echo "running the four-state check on the broken copy"
-make -C "$repo" --no-print-directory four_state RTL="$(echo "$work"/rtl/*.v)" SIM_BUILD="$work/build" \
-    > "$work/check.log" 2>&1
-status=$?
-grep 'ERROR' "$work/check.log" | head -4
-grep '^four-state check' "$work/check.log"
-if [ "$status" -eq 0 ]; then
-    echo "FAIL: the four-state check passed RTL in which cls_tlast has no reset"
-    exit 1
-fi
+run_on_patched_rtl "$work" "four-state check" four_state "cls_tlast has no reset"
 if ! grep -q 'ERROR: cls_tlast is unknown' "$work/check.log" || ! grep -q '^four-state check: FAIL' "$work/check.log"; then
     echo "FAIL: the four-state check failed, but not on an unknown cls_tlast (see $work/check.log)"
     exit 1

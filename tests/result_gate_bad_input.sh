@@ -12,16 +12,8 @@ patch_file=$repo/tests/cases/result_gate_always_on.patch
 copy_patched_rtl "$work" "$patch_file"
 
 # Run the check on the copy, which must fail on level 2 alone
-echo "running the result gate check on the broken copy"
-make -C "$repo" --no-print-directory result_gate_check RTL="$(echo "$work"/rtl/*.v)" SIM_BUILD="$work/build" \
-    RESULT_GATE_TESTS=workload > "$work/check.log" 2>&1
-status=$?
-grep -m 4 'ERROR' "$work/check.log"
-grep '^result gate check' "$work/check.log"
-if [ "$status" -eq 0 ]; then
-    echo "FAIL: the result gate check passed RTL in which level 2 clocks its results every cycle"
-    exit 1
-fi
+run_on_patched_rtl "$work" "result gate check" result_gate_check "level 2 clocks its results every cycle" \
+    RESULT_GATE_TESTS=workload
 if ! grep -q 'u_level2.u_result_gate_check: result registers clocked in a cycle with no result' "$work/check.log" \
     || grep -q 'u_level[013-5].u_result_gate_check: result' "$work/check.log"; then
     echo "FAIL: the result gate check failed, but not on level 2 alone (see $work/check.log)"

@@ -12,16 +12,8 @@ patch_file=$repo/tests/cases/parse_served_stuck.patch
 copy_patched_rtl "$work" "$patch_file"
 
 # Run the check on the copy, which must fail with its own message
-echo "running the served check on the broken copy"
-make -C "$repo" --no-print-directory served_check RTL="$(echo "$work"/rtl/*.v)" SIM_BUILD="$work/build" \
-    SERVED_TESTS=registers > "$work/check.log" 2>&1
-status=$?
-grep -m 4 'ERROR' "$work/check.log"
-grep '^served check' "$work/check.log"
-if [ "$status" -eq 0 ]; then
-    echo "FAIL: the served check passed RTL in which the parse tables complete an access on every cycle"
-    exit 1
-fi
+run_on_patched_rtl "$work" "served check" served_check "the parse tables complete an access on every cycle" \
+    SERVED_TESTS=registers
 if ! grep -q 'u_served_check: \(read\|write\) completed again while access_request stayed high' "$work/check.log"; then
     echo "FAIL: the served check failed, but not on a repeated completion (see $work/check.log)"
     exit 1

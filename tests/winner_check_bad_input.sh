@@ -12,17 +12,9 @@ patch_file=$repo/tests/cases/winner_priority_stuck.patch
 copy_patched_rtl "$work" "$patch_file"
 
 # Run the check on the copy, which must fail on level 1 alone
-echo "running the winner check on the broken copy"
-make -C "$repo" --no-print-directory winner_check RTL="$(echo "$work"/rtl/*.v)" SIM_BUILD="$work/build" \
-    WINNER_TESTS=random-program,period_ns=0.833 > "$work/check.log" 2>&1
-status=$?
-grep -m 4 'ERROR' "$work/check.log"
-grep '^winner check' "$work/check.log"
+run_on_patched_rtl "$work" "winner check" winner_check "entry 7 overrides lower entries at level 1" \
+    WINNER_TESTS=random-program,period_ns=0.833
 grep -h '^BENCH' "$work"/build/winner_check/*.log
-if [ "$status" -eq 0 ]; then
-    echo "FAIL: the winner check passed RTL in which entry 7 overrides lower entries at level 1"
-    exit 1
-fi
 if ! grep -q 'u_level1.u_winner_check: next type .* loaded where entry [0-6] wins' "$work/check.log" \
     || grep -Eq 'u_level[02-5]\.u_winner_check: .*, [1-9][0-9]* faults' "$work/check.log"; then
     echo "FAIL: the winner check failed, but not on level 1 alone (see $work/check.log)"
