@@ -81,5 +81,6 @@ survived every draw, and ``make served_check`` catches it.
 
 .. image:: layout.png
 
-The picture is the derivative's final layout of this run, drawn by
-``flow/picture.tcl``. It equals run r17's.
+The picture is the derivative's final layout, drawn by ``flow/picture.tcl``
+from run r17's DEF, which this run rebuilt byte for byte; it was not drawn
+again from this run's files.
