@@ -13,6 +13,7 @@ module four_state_tb;
   localparam int PACKET_BEATS = 3;
   localparam bit [63:0] LAST_KEEP = 64'h0000_0000_00FF_FFFF;
   localparam bit [31:0] ID_VALUE = 32'h5454_4501;
+  localparam bit [15:0] CTRL_ADDRESS = 16'h0100;
 
   // Ports
   logic         core_clk = 1'b0;
@@ -121,6 +122,13 @@ module four_state_tb;
     end
   end
 
+`ifdef MISS_TUNNEL
+  // Check MISS_TUNNEL every core cycle once the core reset has acted
+  always @(posedge core_clk) begin
+    if (core_checking && $isunknown(dut.u_parse_tables.control_miss_tunnel)) fail("MISS_TUNNEL is unknown");
+  end
+
+`endif
   // Run one register access and return its read data
   task automatic access(input bit write, input bit [15:0] address, output bit [31:0] read_data);
     int waited = 0;
@@ -133,6 +141,7 @@ module four_state_tb;
       waited++;
     end while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT_CYCLES);
     read_data = reg_rdata;
+    if (!write && address == CTRL_ADDRESS && $isunknown(reg_rdata)) fail($sformatf("CTRL reads 0b%b", reg_rdata));
     reg_req <= 1'b0;
     reg_we <= 1'b0;
     if (reg_ack !== 1'b1) begin
@@ -188,7 +197,7 @@ module four_state_tb;
     access(1'b1, 16'h0008, read_data);
     repeat (10) @(posedge reg_clk);
     access(1'b0, 16'h0110, read_data);
-    access(1'b0, 16'h0100, read_data);
+    access(1'b0, CTRL_ADDRESS, read_data);
     repeat (10) @(posedge reg_clk);
     access(1'b0, 16'h0008, read_data);
 

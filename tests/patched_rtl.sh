@@ -1,12 +1,14 @@
 # Copy of the RTL with a deliberate fault, for the simulation checks' bad-input tests
 
 # Copy the RTL into a fresh work folder and apply a patch from tests/cases to the copy
+# A third argument names another RTL folder to copy, such as release 1.3's patched copy.
 copy_patched_rtl() {
     local work=$1
     local patch_file=$2
+    local source=${3:-$repo/rtl}
     rm -rf "$work"
     mkdir -p "$work"
-    cp -r "$repo/rtl" "$work/rtl"
+    cp -r "$source" "$work/rtl"
     echo "applying $(basename "$patch_file") to a copy of the RTL in $work"
     if ! patch -p1 -d "$work" < "$patch_file"; then
         echo "FAIL: the patch does not apply to the RTL"
