@@ -39,10 +39,22 @@ def main():
     parser = argparse.ArgumentParser(description="Count the spare cells that a layout's netlist uses and leaves")
     parser.add_argument("netlist")
     parser.add_argument("--used", type=int, help="number of used spare cells that the layout must have")
+    parser.add_argument("--renamed", help="file of spare names and the names that the ECO gave them, one pair a line")
     args = parser.parse_args()
 
     cells, loads = read_netlist(args.netlist)
     errors = []
+
+    # Give renamed spares their spare names back
+    if args.renamed:
+        for line in open(args.renamed):
+            if not line.strip():
+                continue
+            spare, name = line.replace("\\", "").split()
+            if name not in cells or spare in cells:
+                errors.append(f"{spare} was not renamed {name} in the netlist")
+                continue
+            cells[spare] = cells.pop(name)
     used = []
     left = Counter()
     groups = set()
