@@ -49,12 +49,16 @@ collect_step() {
     count_step "$name" $?
 }
 
-# Place the three levels side by side, each in its own build folder, while the RTL checks run
+# Place the three levels side by side, each in its own build folder, and synthesize release 1.3's patched RTL,
+# while the RTL checks run
 start_step layout detail_place picture
 start_step fast_layout GRADE=fast detail_place
 start_step compact_layout GRADE=compact detail_place
+start_step compact_eco_synth GRADE=compact_eco synth
 run_step four_state four_state
 run_step four_state_bad_input four_state_bad_input
+run_step compact_eco_four_state GRADE=compact_eco four_state
+run_step compact_eco_four_state_bad_input GRADE=compact_eco four_state_bad_input
 run_step result_gate result_gate_check
 run_step result_gate_bad_input result_gate_bad_input
 run_step winner_check winner_check
@@ -64,6 +68,7 @@ run_step served_check_bad_input served_check_bad_input
 collect_step layout
 collect_step fast_layout
 collect_step compact_layout
+collect_step compact_eco_synth
 
 # Run the function checks beside the checks of the placed layouts
 start_step function function
@@ -81,14 +86,17 @@ run_step compact_floorplan GRADE=compact floorplan_check
 run_step compact_floorplan_bad_input GRADE=compact floorplan_check_test
 collect_step function
 
-# Run the early sign-off of each level side by side, and the grade's bench beside them
+# Run the early sign-off of each level side by side, and the grade's and release 1.3's benches beside them
 start_step early early SIGNOFF_CORES=4
 start_step fast_early GRADE=fast early SIGNOFF_CORES=4
 start_step compact_early GRADE=compact early SIGNOFF_CORES=4
+start_step compact_eco_early GRADE=compact_eco early SIGNOFF_CORES=2
 run_step fast_bench GRADE=fast function FUNCTION_CHECKS=lock,design,bench SIGNOFF_CORES=3
+run_step compact_eco_bench GRADE=compact_eco function FUNCTION_CHECKS=lock,design,bench SIGNOFF_CORES=3
 collect_step early
 collect_step fast_early
 collect_step compact_early
+collect_step compact_eco_early
 
 echo "failed checks: ${failures[*]:-none}"
 echo "check: $passed passed, $failed failed"
