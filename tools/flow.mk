@@ -110,13 +110,16 @@ SCAN_REFERENCE ?= $(SCAN_NETLIST)
 SCAN_DIR = $(SIM_BUILD)/scan_shift
 .PHONY: four_state four_state_bad_input scan_shift scan_shift_broken
 
+# Release 1.3's RTL also has MISS_TUNNEL checked inside
+FOUR_STATE_DEFINES := $(if $(filter compact_eco,$(GRADE)),-D MISS_TUNNEL)
+
 four_state:
 	@mkdir -p $(SIM_BUILD)/four_state
-	$(POPPY_SIM) --top four_state_tb $(RTL) $(wildcard tb/models/*.v) tests/four_state_tb.sv \
+	$(POPPY_SIM) --top four_state_tb $(FOUR_STATE_DEFINES) $(RTL) $(wildcard tb/models/*.v) tests/four_state_tb.sv \
 		2>&1 | tee $(SIM_BUILD)/four_state/simulation.log
 
 four_state_bad_input:
-	SIM_BUILD=$(SIM_BUILD) tests/four_state_bad_input.sh
+	GRADE=$(GRADE) SIM_BUILD=$(SIM_BUILD) tests/four_state_bad_input.sh
 
 # Bench runs with a check bound into every walker level: label, check file, list of runs and log folder.
 # A run is a test name with further plusargs after commas. A run fails on the simulator's status, on a
