@@ -72,12 +72,25 @@ inner Ethernet header. ``cls_tvalid`` may fall between the beats of a packet.
 ================ =============== ==============================================
 [0]              ``ERROR``       MAC frame error, on the last beat only (0 on other beats)
 [1]              ``TERMINATED``  1 on a hit
-[3:2]            ``TUNNEL``      0 none, 1 VXLAN, 2 GENEVE, 3 NVGRE; 0 on a miss
+[3:2]            ``TUNNEL``      0 none, 1 VXLAN, 2 GENEVE, 3 NVGRE; 0 on a miss, except with
+                                 ``CTRL.MISS_TUNNEL`` set (release 1.3 on)
 [23:4]           ``CONTEXT``     Context ID of the entry that hit; 0 on a miss
 [31:24]          ``OFFSET``      Bytes removed (the inner offset); 0 on a miss
 ================ =============== ==============================================
 
 Bits [31:1] are constant over a packet.
+
+From release 1.3 on, ``CTRL.MISS_TUNNEL`` changes ``TUNNEL`` on a miss. With
+the bit set, a packet that was looked up in the termination table and is not
+terminated leaves with ``TUNNEL`` equal to the tunnel type of its key. That
+covers a packet whose key matched no valid entry and a hit passed as a miss
+by the strip rule. ``TERMINATED``, ``CONTEXT`` and ``OFFSET`` are then 0 and
+the bytes leave unchanged. A packet that was not looked up keeps ``TUNNEL``
+0. That is a packet in which the walker recorded no tunnel, whose key bytes
+lie past the window's valid bytes, or that was walked with ``PARSE_EN`` = 0.
+A classifier can then tell a tunnelled packet with an unknown VNI from a
+packet without a tunnel. With the bit clear, the block behaves exactly as in
+release 1.2, and ``TUNNEL`` is 0 on every miss.
 
 Register port (north)
 ---------------------
@@ -147,6 +160,9 @@ Address        Name                 Access Reset        Description
 ``0x0004``     ``STATUS``           RO     see below    [0] ``CORE_BUSY``: core in reset or clearing the table
 ``0x0008``     ``SCRATCH``          RW     0            Free for software
 ``0x0100``     ``CTRL``             RW     0            [0] ``PARSE_EN``: walk packets with the parse program
+
+                                                        [1] ``MISS_TUNNEL``: report the key's tunnel type on a miss
+                                                        (release 1.3 on)
 ``0x0104``     ``PARSE_STATUS``     RW1C   0            [0] ``WRITE_REFUSED``: a parse-table write came while ``PARSE_EN`` was 1
 ``0x0110``     ``PACKETS``          RO     0            Packets accepted on ``mac_``
 ``0x0114``     ``LOOKUPS``          RO     0            Packets looked up in the termination table
@@ -163,6 +179,14 @@ Address        Name                 Access Reset        Description
 ``0x0200``     ``PROFILE[0..15]``   RW     0            Header-type profiles, one word each
 ``0x0400``     ``ENTRY[l][e][w]``   RW     see below    Level entries: ``0x0400 + 0x40*l + 8*e + 4*w``
 ============== ==================== ====== ============ ==========================================
+
+Both bits of ``CTRL`` are cleared by a core reset and kept through a
+register reset. A write of ``CTRL`` writes both bits and a read returns both,
+so write the value of ``PARSE_EN`` that you want to keep when you change
+``MISS_TUNNEL``, and the other way round. ``MISS_TUNNEL`` changes no counter.
+It exists from release 1.3 on. The databases of releases 1.0 to 1.2 (release
+1.0's block and its kit-update ECO, the 1.2 GHz grade and the compact
+derivative) read ``CTRL[1]`` as 0 and ignore a write to it.
 
 The counters count up by one, wrap at 2\ :sup:`32` and clear on a core reset.
 A core reset clears the ``VALID`` bit of every level entry and leaves the
@@ -270,6 +294,16 @@ A parse-table write just after ``PARSE_EN`` falls    The write waits until no pa
                                                      is walked with one program.
 ``CTRL.PARSE_EN`` changed during traffic             Each packet takes ``PARSE_EN`` as its window enters the walker. A
                                                      packet walked with ``PARSE_EN`` = 0 finds no tunnel and is a miss.
+``CTRL.MISS_TUNNEL`` changed during traffic          From release 1.3 on. Each packet takes ``MISS_TUNNEL`` as its
+                                                     decision forms at the lookup's compare stage. Every packet whose
+                                                     first beat is accepted after ``reg_ack`` of the ``CTRL`` write uses
+                                                     the new value, unless a core reset acts before that ``reg_ack``.
+                                                     The reset clears the bit, so those packets see 0 until ``CTRL``
+                                                     is written again. For a packet accepted before ``reg_ack``, the
+                                                     order is free. ``PARSE_EN`` is taken as the window enters the
+                                                     walker and ``MISS_TUNNEL`` at the compare stage, so a write that
+                                                     changes both can give such a packet the new value of one and the
+                                                     old value of the other.
 A core access during a core reset or the table clear The access waits until the clear has ended, then runs. It is never
                                                      acknowledged before it has run, and runs once.
 A core access when the core reset ends               Served after the clear, as above. A termination write made in the
@@ -277,8 +311,8 @@ A core access when the core reset ends               Served after the clear, as 
                                                      kept, and hits.
 A register access when the register reset ends       Served normally from the first cycle in which the register block is
                                                      out of reset.
-A core reset between a core access and its           An access that ran before the reset is acknowledged and is not run
-acknowledge                                          again. Its effect on core state is then cleared by the reset. An
+A core reset before a core access is acknowledged    An access that ran before the reset is acknowledged and is not run
+                                                     again. Its effect on core state is then cleared by the reset. An
                                                      access still running when the reset comes, such as a table read
                                                      waiting for its SRAM result, runs again after the clear and is
                                                      then acknowledged, so the register port never waits for a result
