@@ -125,6 +125,7 @@ $(PATCHED_SOURCES): $(ECO_PATCHES) $(sort $(wildcard rtl/*.v)) model/tte_model.s
 patched_sources: $(PATCHED_SOURCES)
 ifeq ($(GRADE),compact_eco)
 $(BUILD)/stamps/synth: $(PATCHED_SOURCES)
+four_state four_state_bad_input: $(PATCHED_SOURCES)
 endif
 
 include tools/flow.mk

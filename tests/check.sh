@@ -49,6 +49,9 @@ collect_step() {
     count_step "$name" $?
 }
 
+# Apply release 1.3's patches to copies of the sources first, so that no two steps below apply them at once
+run_step compact_eco_sources GRADE=compact_eco patched_sources
+
 # Place the three levels side by side, each in its own build folder, and synthesize release 1.3's patched RTL,
 # while the RTL checks run
 start_step layout detail_place picture
