@@ -4,8 +4,9 @@ Psaltery-TTE design review
 The plan was reviewed by working concrete cases through it, before any
 design work (R1 to R16) and again during the first full pass (R17 to
 R20). The 1.2 GHz grade's budgets were reviewed before its limits were
-fixed (S1 to S4), and the compact derivative's plan before its work began
-(C1 to C7). This table keeps each fault that a case showed, how serious it is,
+fixed (S1 to S4), the compact derivative's plan before its work began
+(C1 to C7), and the plan of release 1.3's metal-only change on the
+derivative before its work began (M1 to M4). This table keeps each fault that a case showed, how serious it is,
 the change made to the plan or the reason for none, and the bench run or
 flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
 
@@ -337,3 +338,53 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
        79 um for the ``cls_`` pins, 0.129 um a pin.
      - Run r16: the floorplan check's pin edges (580 west, 611 east over
        78.4 um, mean 0.128 um).
+   * - M1
+     - The drc check runs the deck on a draw of about one window in five,
+       ranked by a hash of the top's name and the seed and weighted by
+       signal wires, so with seed 0 the change's draw is the derivative's,
+       which already passed. The changed nets cross windows over the
+       termination banks, with few signal wires, and the change could pass
+       with its only new geometry never drawn.
+     - serious
+     - The ECO stage routes the changed nets with the macros as keep-outs
+       (1 um round each), so they leave the banks where a choice exists.
+       The figure "changed windows not drawn" counts the 10 um windows that
+       hold a wire or via of a changed net which the derivative's layout
+       lacks and that no passing drc run has drawn; background runs with
+       other seeds go on until it is 0 or 30 seeds have been drawn, and a
+       figure above 0 then stands in ``signoff/pending``.
+     - ``make changed_windows`` (``checks/changed_windows.py``) with its
+       bad-input test (``make changed_windows_test``); run r19's record
+       lists each changed window with the seed that drew it.
+   * - M2
+     - ``design.json`` lists 12 bench runs, the most that the sign-off
+       command allows, so a new ``+test=`` run fails the ``design`` check.
+     - minor
+     - The MISS_TUNNEL cases go into the existing runs, within their time;
+       the level's design description keeps the same 12 runs.
+     - Run r19: the level's ``design`` (14 of 14) and ``bench`` (16 of 16)
+       checks on the patched bench; the bench patch fails 5 runs on the
+       unpatched RTL, and ``make miss_tunnel_mutants`` catches each of its
+       6 mutants of the change.
+   * - M3
+     - A CTRL write of 0x3 runs, then ``core_rst_n`` falls before the
+       acknowledge crosses back to ``reg_clk``. The write is acknowledged
+       and not run again, and the reset clears the bit, so packets accepted
+       after ``reg_ack`` take ``MISS_TUNNEL`` = 0, against the plain
+       mode-change row.
+     - minor
+     - The row of requests that meet says "unless a core reset acts before
+       that ``reg_ack``, which clears the bit", in the interface
+       description.
+     - ``test=core-reset``: a core reset in traffic with a CTRL write of
+       0x3 in flight at each offset, whose outcome the bench settles by a
+       read, and a CTRL access in the first cycle after each reset ends.
+   * - M4
+     - A chip that takes the change's GDS with the derivative's netlist
+       fails LVS at the used flop's D, since only the GDS was streamed.
+     - minor
+     - ``make handoff`` writes and reads back the level's own views (GDS,
+       netlist, SPEF and Liberty per corner, SDC per mode), its abstract
+       must equal the derivative's byte for byte, and the integration
+       notes say which views change.
+     - ``make handoff_compact_eco`` in the release run (run r20).
