@@ -31,6 +31,22 @@ psaltery_tte_compact,setup_slack_ns,0.099475
 psaltery_tte_compact,synth_cells,53772
 psaltery_tte_compact,timed_endpoints,92391
 psaltery_tte_compact,wire_length_um,889320
+psaltery_tte_compact_eco,bench_accepted_beats_per_kcycle,1000
+psaltery_tte_compact_eco,bench_first_beat_latency_cycles,25
+psaltery_tte_compact_eco,bench_recovery_worst_beats_per_kcycle,1000
+psaltery_tte_compact_eco,cell_area_um2,12999.4
+psaltery_tte_compact_eco,core_area_um2,38854.1
+psaltery_tte_compact_eco,die_area_um2,39913.1
+psaltery_tte_compact_eco,excepted_endpoints,340
+psaltery_tte_compact_eco,exceptions,12
+psaltery_tte_compact_eco,hold_slack_ns,0.002354
+psaltery_tte_compact_eco,max_delays_ns,0.941
+psaltery_tte_compact_eco,period_ns,0.941
+psaltery_tte_compact_eco,power_mw,86.7927
+psaltery_tte_compact_eco,setup_slack_ns,0.099478
+psaltery_tte_compact_eco,synth_cells,53359
+psaltery_tte_compact_eco,timed_endpoints,92393
+psaltery_tte_compact_eco,wire_length_um,889787
 psaltery_tte_eco,bench_accepted_beats_per_kcycle,1000
 psaltery_tte_eco,bench_first_beat_latency_cycles,25
 psaltery_tte_eco,bench_recovery_worst_beats_per_kcycle,1000
