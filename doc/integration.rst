@@ -730,3 +730,112 @@ session with its own corner alone loaded, from the functional constraints
 without ``set_driving_cell``. The read-back finds 602 drivers without
 parasitics, none with a load. They are outputs left open, 416 of them the
 spare gates' outputs.
+
+Metal-only change (release 1.3)
+-------------------------------
+
+Release 1.3 (level ``psaltery_tte_compact_eco``) is the compact derivative
+with one functional change made in metal alone: the bit ``CTRL[1]``
+``MISS_TUNNEL``. It takes the derivative's place on the chip unchanged: the
+same top module, ``psaltery_tte``, ports, pins, outline, macros, clocks,
+modes, port budgets and supply pins, and every cell of the derivative in
+its place, so the base layers are those of release 1.2. Figures come from
+run r19, the level's run on the ECO layout, unless a table names another
+run.
+
+What changed
+~~~~~~~~~~~~
+
+``CTRL.MISS_TUNNEL`` is 0 after a core reset, so the block starts as
+release 1.2 did, and a register reset keeps it. Software that never writes
+it sees no change. With the bit set, a packet that was looked up in the
+termination table and is not terminated leaves with ``cls_tuser``
+``TUNNEL`` equal to the tunnel type of its key (1 VXLAN, 2 GENEVE, 3
+NVGRE), and ``TERMINATED``, ``CONTEXT`` and ``OFFSET`` 0. The bytes, the
+counters and the other bits are as in release 1.2, and ``cls_tuser[31:1]``
+stays constant over a packet. A packet that was not looked up keeps
+``TUNNEL`` 0. The classifier can then tell a tunnelled packet with an
+unknown VNI from a packet without a tunnel; it must still take
+``TERMINATED`` as the sign of a stripped packet, since a ``TUNNEL`` other
+than 0 no longer means one. The interface description gives the bit in
+Register map, its effect in Classifier stream (east) and the order of a
+``CTRL`` write against packets in Where requests meet. The ID register does
+not tell release 1.3 from 1.2. Software that needs to know can write
+``CTRL`` with bit 1 set (and ``PARSE_EN`` as it wants it) and read it back:
+bit 1 reads 1 only on release 1.3, since the earlier databases read it as
+0.
+
+Which views change
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the level's views under
+``build/handoff/compact_eco/`` with the file names of Hand-off views and
+reads them back. Take all of them together: a GDS of release 1.3 with the
+netlist of release 1.2 fails LVS at the used flop's D, and the other way
+round.
+
+================================ ==========================================
+View                             Against the derivative's (release 1.2)
+================================ ==========================================
+Abstract (LEF)                   the same, byte for byte (``make
+                                 handoff_compact_eco`` compares them)
+GDS                              metal and vias of 24 nets differ
+Netlist                          9 spare cells connected; the spare flop
+                                 among them is renamed ``u_parse_tables/``
+                                 ``control_miss_tunnel$_DFFE_PP_``
+SPEF                             the changed nets' parasitics
+Timing models (SS, TT, FF)       written again from the ECO layout
+Constraints (func, shift)        written from the same constraint files
+================================ ==========================================
+
+Slack and power
+~~~~~~~~~~~~~~~
+
+===== ====== ================= ================= ================= =================
+Mode  Corner Setup WNS (r19)   Hold WNS (r19)    Setup, derivative Hold, derivative
+                                                 (r17)             (r17)
+===== ====== ================= ================= ================= =================
+func  SS     +99.5 ps          +18.4 ps          +99.5 ps          +18.4 ps
+func  TT     +249.2 ps         +9.1 ps           +248.3 ps         +9.1 ps
+func  FF     +305.5 ps         +2.4 ps           +305.7 ps         +2.4 ps
+shift SS     +763.0 ps         +18.4 ps          +763.0 ps         +18.4 ps
+shift TT     +818.7 ps         +9.1 ps           +818.7 ps         +9.1 ps
+shift FF     +846.8 ps         +2.4 ps           +846.8 ps         +2.4 ps
+===== ====== ================= ================= ================= =================
+
+TNS is 0 in every mode and corner. The ECO stage's own timing
+(the layout tool's, not sign-off) gives each new path's worst slack by the
+changed net that it crosses; the least are +155.1 ps of setup at SS, into
+``CTRL``'s read word, and +19.3 ps of hold at FF, from the used flop's QN
+into the scan input of the next flop in its chain. Both lie above the
+level's worst slack, so the worst hold at FF, +2.4 ps at ``reg_addr[9]``,
+is the derivative's own path. The port budgets
+and the clock arrivals of the derivative's section hold unchanged.
+
+The workload's power at TT is 86.79 mW, as the derivative's 86.79 mW to
+within 0.01 mW, with 8.9 mW of clock and 66.7 mW in the macros (estimates,
+as in Typical-only SRAM views). The change adds 467 um of wire to the
+derivative's 889,320 um. The drop on each rail is given in the release run's
+record (run r20).
+
+Spares left for a further fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change used nine spare cells of two groups; the spare census of the
+ECO layout counts the rest.
+
+=========== ============================================ ====================================
+Group       Used                                         Left in the group
+=========== ============================================ ====================================
+49 (38.7,   flop (now the register), NOR2, inverter,     NAND2, AOI22, buffer
+157.4)      OAI22, XOR2, AO22
+39 (116.6,  AOI22, inverter, NAND2                       NOR2, OAI22, XOR2, AO22, buffer,
+115.7)                                                   flop
+=========== ============================================ ====================================
+
+The places are the centres of the connections that each group serves. Left
+over the whole die: 459 spare cells in 52 groups, 51 each of NAND2, NOR2,
+AOI22, OAI22, XOR2, AO22 and scan flops, 50 inverters and 52 buffers, with
+their 104 tie cells. A further fix follows Spare cells of the derivative's
+section, and its sign-off configuration takes this level's final layout as
+the start of ``[frozen]``.
