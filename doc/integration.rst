@@ -698,7 +698,10 @@ group. Each instance is named ``spare_<group>_<cell>``, with ``<cell>`` one
 of ``nand``, ``nor``, ``inv``, ``aoi``, ``oai``, ``xor``, ``mux``, ``buf``,
 ``flop``, ``tiehi`` and ``tielo``, and the DEF and netlist of the hand-off
 give each one's place. Every gate input is tied to its group's TIEHI or
-TIELO cell, and every gate output is open. The spare flop is an SDFHx2
+TIELO cell, and every gate output is open. The spare flop is placed as an
+SDFHx2, but the flop is not ``dont_touch``, and the flow's sizing left 47 of
+the 52 at SDFHx1, 4 at SDFHx2 and 1 at SDFHx4 in the final layout (run r17's
+netlist, rebuilt byte for byte in runs r18 and r19). It is
 clocked by ``core_clk`` from the tree, with D on the group's TIELO, its scan
 enable on ``scan_en`` and its scan input and output in the chain of its
 strip.

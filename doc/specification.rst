@@ -1186,8 +1186,10 @@ flop is clocked by ``core_clk`` from the tree, holds its D low and sits in
 the scan chain of its strip, so timing sees no unclocked register and the
 scan check no flop off a chain. A fix uses a flop by rewiring only its D
 and QN, since the kit's scan flop has no Q. The instances are named ``spare_<group>_<cell>``, and sizing and
-repair leave the gates and ties alone (``dont_touch``). The cell census
-counts them apart.
+repair leave the gates and ties alone (``dont_touch``). The flops are not
+held so, and the derivative's final layout has 47 of them at ``SDFHx1``, 4
+at ``SDFHx2`` and 1 at ``SDFHx4`` (run r17); any of them serves as a
+register. The cell census counts them apart.
 
 Power grid
 ~~~~~~~~~~
