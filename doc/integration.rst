@@ -786,10 +786,25 @@ GDS                              metal and vias of 24 nets differ
 Netlist                          9 spare cells connected; the spare flop
                                  among them is renamed ``u_parse_tables/``
                                  ``control_miss_tunnel$_DFFE_PP_``
-SPEF                             the changed nets' parasitics
+SPEF                             written again from the ECO layout
 Timing models (SS, TT, FF)       written again from the ECO layout
-Constraints (func, shift)        written from the same constraint files
+Constraints (func, shift)        the same clocks, budgets and exceptions;
+                                 the port delays refer to another register
+                                 at ``core_clk``'s mean arrival
 ================================ ==========================================
+
+The constraints take the reference of the port budgets from the layout: the
+``core_clk`` register whose arrival is nearest the mean. In the ECO layout
+that is ``u_walker/u_level1/out_window[311]`` instead of the derivative's
+``u_walker/u_level2/out_window[259]``, so 2,444 lines of each constraint
+file name another pin with the same delays. The read-back of the release
+run (run r20) finds 64,846 cells and 1,311 ports in the netlist, an
+abstract of 222.966 by 179.010 um, and 594 drivers without parasitics, none
+with a load (602 in the derivative: eight of the used spare gates now drive
+loads). The layout tool's timing of the views gives setup and hold of
++92.6 / +18.5 ps (func, SS), +250.0 / +8.9 ps (TT) and +308.2 / +2.3 ps
+(FF), and +760.8 / +18.5, +817.4 / +8.9 and +845.6 / +2.3 ps in shift; these
+are not sign-off figures.
 
 Slack and power
 ~~~~~~~~~~~~~~~
