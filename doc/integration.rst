@@ -833,8 +833,10 @@ and the clock arrivals of the derivative's section hold unchanged.
 The workload's power at TT is 86.79 mW, as the derivative's 86.79 mW to
 within 0.01 mW, with 8.9 mW of clock and 66.7 mW in the macros (estimates,
 as in Typical-only SRAM views). The change adds 467 um of wire to the
-derivative's 889,320 um. The drop on each rail is given in the release run's
-record (run r20).
+derivative's 889,320 um. The release run (run r20) measured the same static
+drop as the derivative's: 0.91% (6.4 mV) on VDD and 0.86% (6.0 mV) on VSS,
+both worst at ``u_delay_buffer/u_flags``, so the chip's share of the 3% is
+unchanged. Its sign-off slack equals run r19's in every mode and corner.
 
 Spares left for a further fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
