@@ -355,7 +355,10 @@ flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
        figure above 0 then stands in ``signoff/pending``.
      - ``make changed_windows`` (``checks/changed_windows.py``) with its
        bad-input test (``make changed_windows_test``); run r19's record
-       lists each changed window with the seed that drew it.
+       lists each changed window with the seeds that drew it. After the
+       release run's draw and 30 seeds, 4 of the 35 changed windows, over
+       bank 1's east edge, are not drawn, and the item stands in
+       ``signoff/pending``.
    * - M2
      - ``design.json`` lists 12 bench runs, the most that the sign-off
        command allows, so a new ``+test=`` run fails the ``design`` check.

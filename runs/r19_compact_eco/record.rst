@@ -80,30 +80,30 @@ The stage's own timing (the layout tool's, on its extraction; sign-off
 figures are below) gives the worst setup at SS and hold at FF of the paths
 through each changed net:
 
-============================ ========= ================================================ ======== ==========================================================
-Changed net                  Setup, SS To                                               Hold, FF To
-============================ ========= ================================================ ======== ==========================================================
-``_003137_``                 +487.4 ps ``u_lookup/g_table_word[0].word[1]``/D           +31.6 ps ``u_parse_tables/parse_access_read_data[20]``/SI
-``_023150_``                 +157.8 ps ``u_parse_tables/gen_profile[6]...``/ENA         +102.9 ps ``u_parse_tables/control_miss_tunnel``/D
-``_024891_``                 +155.1 ps ``u_parse_tables/parse_access_read_data[1]``/D   +92.8 ps ``u_parse_tables/parse_access_read_data[1]``/D
-``_027496_``                 +312.8 ps ``u_realign/queue_entry[22].word[1]``/D          +72.4 ps ``u_realign/queue_entry[3].word[27]``/D
-``_027497_``                 +270.1 ps ``u_realign/packet_select[0]``/D                 +76.9 ps ``u_realign/packet_word[0]``/D
-``_054615_``                 +490.5 ps ``u_realign/queue_entry[22].word[1]``/D          +86.3 ps ``u_reg_cdc/lookup_pulse``/D
-``_054654_``                 +342.5 ps ``u_parse_tables/control_miss_tunnel``/D         +73.3 ps ``u_parse_tables/control_miss_tunnel``/D
-``_054655_``                 +342.5 ps ``u_parse_tables/control_miss_tunnel``/D         +78.9 ps ``u_parse_tables/control_miss_tunnel``/D
-``miss_tunnel``              +478.9 ps ``u_realign/queue_entry[22].word[1]``/D          +93.7 ps ``u_parse_tables/parse_access_read_data[1]``/D
-``miss_tunnel_bypass``       +295.3 ps ``u_realign/packet_word[1]``/D                   +113.0 ps ``u_realign/packet_word[2]``/D
-``miss_tunnel_data``         +547.3 ps ``u_parse_tables/control_miss_tunnel``/D         +44.4 ps ``u_parse_tables/control_miss_tunnel``/D
-``miss_tunnel_data_inverted`` +547.3 ps ``u_parse_tables/control_miss_tunnel``/D        +44.4 ps ``u_parse_tables/control_miss_tunnel``/D
-``miss_tunnel_next``         +342.5 ps ``u_parse_tables/control_miss_tunnel``/D         +30.3 ps ``u_parse_tables/control_miss_tunnel``/D
-``miss_tunnel_read_word``    +155.1 ps ``u_parse_tables/parse_access_read_data[1]``/D   +92.8 ps ``u_parse_tables/parse_access_read_data[1]``/D
-``miss_tunnel_report``       +312.8 ps ``u_realign/queue_entry[22].word[1]``/D          +113.0 ps ``u_realign/packet_word[2]``/D
-``miss_tunnel_report_inverted`` +312.8 ps ``u_realign/queue_entry[22].word[1]``/D       +109.9 ps ``u_realign/queue_entry[5].word[2]``/D
-``net4657``                  +241.8 ps ``u_realign/packet_select[0]``/D                 +108.0 ps ``u_realign/packet_word[0]``/D
-``net7576``                  +312.8 ps ``u_realign/queue_entry[22].word[1]``/D          +72.6 ps ``u_realign/queue_entry[5].word[0]``/D
-``net7578``                  +272.4 ps ``u_parse_tables/gen_profile[9]...``/D           +110.8 ps ``u_parse_tables/gen_profile[15]...``/D
-``spare_49_flop_scan``       +478.9 ps ``u_realign/queue_entry[22].word[1]``/D          +19.3 ps ``u_parse_tables/gen_entry[19].match_inverted[17]``/SI
-============================ ========= ================================================ ======== ==========================================================
+=============================== ========= ============================================== ========= ======================================================
+Changed net                     Setup, SS To                                             Hold, FF  To
+=============================== ========= ============================================== ========= ======================================================
+``_003137_``                    +487.4 ps ``u_lookup/g_table_word[0].word[1]``/D         +31.6 ps  ``u_parse_tables/parse_access_read_data[20]``/SI
+``_023150_``                    +157.8 ps ``u_parse_tables/gen_profile[6]...``/ENA       +102.9 ps ``u_parse_tables/control_miss_tunnel``/D
+``_024891_``                    +155.1 ps ``u_parse_tables/parse_access_read_data[1]``/D +92.8 ps  ``u_parse_tables/parse_access_read_data[1]``/D
+``_027496_``                    +312.8 ps ``u_realign/queue_entry[22].word[1]``/D        +72.4 ps  ``u_realign/queue_entry[3].word[27]``/D
+``_027497_``                    +270.1 ps ``u_realign/packet_select[0]``/D               +76.9 ps  ``u_realign/packet_word[0]``/D
+``_054615_``                    +490.5 ps ``u_realign/queue_entry[22].word[1]``/D        +86.3 ps  ``u_reg_cdc/lookup_pulse``/D
+``_054654_``                    +342.5 ps ``u_parse_tables/control_miss_tunnel``/D       +73.3 ps  ``u_parse_tables/control_miss_tunnel``/D
+``_054655_``                    +342.5 ps ``u_parse_tables/control_miss_tunnel``/D       +78.9 ps  ``u_parse_tables/control_miss_tunnel``/D
+``miss_tunnel``                 +478.9 ps ``u_realign/queue_entry[22].word[1]``/D        +93.7 ps  ``u_parse_tables/parse_access_read_data[1]``/D
+``miss_tunnel_bypass``          +295.3 ps ``u_realign/packet_word[1]``/D                 +113.0 ps ``u_realign/packet_word[2]``/D
+``miss_tunnel_data``            +547.3 ps ``u_parse_tables/control_miss_tunnel``/D       +44.4 ps  ``u_parse_tables/control_miss_tunnel``/D
+``miss_tunnel_data_inverted``   +547.3 ps ``u_parse_tables/control_miss_tunnel``/D       +44.4 ps  ``u_parse_tables/control_miss_tunnel``/D
+``miss_tunnel_next``            +342.5 ps ``u_parse_tables/control_miss_tunnel``/D       +30.3 ps  ``u_parse_tables/control_miss_tunnel``/D
+``miss_tunnel_read_word``       +155.1 ps ``u_parse_tables/parse_access_read_data[1]``/D +92.8 ps  ``u_parse_tables/parse_access_read_data[1]``/D
+``miss_tunnel_report``          +312.8 ps ``u_realign/queue_entry[22].word[1]``/D        +113.0 ps ``u_realign/packet_word[2]``/D
+``miss_tunnel_report_inverted`` +312.8 ps ``u_realign/queue_entry[22].word[1]``/D        +109.9 ps ``u_realign/queue_entry[5].word[2]``/D
+``net4657``                     +241.8 ps ``u_realign/packet_select[0]``/D               +108.0 ps ``u_realign/packet_word[0]``/D
+``net7576``                     +312.8 ps ``u_realign/queue_entry[22].word[1]``/D        +72.6 ps  ``u_realign/queue_entry[5].word[0]``/D
+``net7578``                     +272.4 ps ``u_parse_tables/gen_profile[9]...``/D         +110.8 ps ``u_parse_tables/gen_profile[15]...``/D
+``spare_49_flop_scan``          +478.9 ps ``u_realign/queue_entry[22].word[1]``/D        +19.3 ps  ``u_parse_tables/gen_entry[19].match_inverted[17]``/SI
+=============================== ========= ============================================== ========= ======================================================
 
 Register names drop their ``$_DFF...`` suffixes here. The tie nets carry no
 timed path. The least new setup slack is +155.1 ps and the least new hold
@@ -149,6 +149,84 @@ than the derivative's. The bench gave 1,000 accepted beats per 1,000
 cycles, a first-beat latency of 25 cycles and 1,000 beats per 1,000 cycles
 after a stall, with the MISS_TUNNEL cases inside the twelve runs (design
 review M2). The patched RTL synthesizes to 53,359 cells.
+
+Changed windows and DRC draws
+-----------------------------
+
+The drc check runs the deck on a draw of 83 of the die's 414 windows (23 by
+18, 9.694 by 9.945 um). ``checks/changed_windows.py`` places the 511 wires
+and vias of the 24 changed nets that the derivative's layout lacks on that
+grid: they touch 35 windows. It then reads the windows that each passing
+drc run on this DEF cut. Besides the release run's draw (run r20, seed 0),
+``flow/drc_watch.sh`` drew seeds 1 to 30 with ``signoff run
+signoff/psaltery_tte_compact_eco.toml --only drc --seed N -j 3``, each with
+its own ``--out``, one to three at a time from 16:52 to 20:34. Once a draw
+had cut its windows, the watcher stopped it if its cut held no changed
+window that a finished passing draw had not already drawn.
+
+======================== ============================================================
+Draws                    Seeds
+======================== ============================================================
+Ran to the end, passed   1, 2, 3, 4, 5, 6, 7, 8, 16, 18, 24, and the release run
+Stopped after the cut    9, 10, 11, 12, 13, 14, 15, 17, 19, 20, 21, 22, 23, 25, 26, 27,
+                         28, 29, 30 (9 and 19 ran about 15 and 19 minutes, until draws
+                         that ended beside them had drawn their windows)
+======================== ============================================================
+
+Seeds 1 and 2 were first started at 16:52 and 16:58 and stopped at 17:15,
+before their end, to free memory for the release run; both were drawn again
+from the start, and only the second draws count. Every draw that ran to its
+end passed with no violation.
+
+====== ==== ================= ================= =====================================
+Column Row  x (um)            y (um)            Drawn by
+====== ==== ================= ================= =====================================
+12     10   116.330 - 126.024 99.450 - 109.395  seeds 5, 6, 24, release run
+12     11   116.330 - 126.024 109.395 - 119.340 seeds 6, 7
+13     11   126.024 - 135.718 109.395 - 119.340 seeds 2, 4, 5, 7, 16, 24, release run
+3      12   29.083 - 38.777   119.340 - 129.285 seeds 3, 4
+11     12   106.636 - 116.330 119.340 - 129.285 not drawn
+12     12   116.330 - 126.024 119.340 - 129.285 seeds 16, 24
+13     12   126.024 - 135.718 119.340 - 129.285 seeds 2, 8, 16, release run
+3      13   29.083 - 38.777   129.285 - 139.230 seeds 1, 6, 8, 18
+9      13   87.248 - 96.942   129.285 - 139.230 seeds 8, 24
+11     13   106.636 - 116.330 129.285 - 139.230 seed 5
+12     13   116.330 - 126.024 129.285 - 139.230 seeds 3, 7, 16, 24
+3      14   29.083 - 38.777   139.230 - 149.175 seeds 5, 24, release run
+4      14   38.777 - 48.471   139.230 - 149.175 seeds 1, 2, 4, 5, 6, 8, 18
+9      14   87.248 - 96.942   139.230 - 149.175 seeds 5, 7, 8, 24
+11     14   106.636 - 116.330 139.230 - 149.175 seed 24
+12     14   116.330 - 126.024 139.230 - 149.175 seeds 8, 18, 24, release run
+3      15   29.083 - 38.777   149.175 - 159.120 seeds 1, 4, 7, 8, 18, release run
+9      15   87.248 - 96.942   149.175 - 159.120 seeds 1, 4
+11     15   106.636 - 116.330 149.175 - 159.120 not drawn
+1      16   9.694 - 19.388    159.120 - 169.065 seeds 1, 3, 4, 5
+2      16   19.388 - 29.083   159.120 - 169.065 seeds 1, 3, 4, 7, 8, release run
+3      16   29.083 - 38.777   159.120 - 169.065 seed 5
+4      16   38.777 - 48.471   159.120 - 169.065 seeds 1, 2, 3, 5, 8
+9      16   87.248 - 96.942   159.120 - 169.065 seeds 3, 4, 5, 16, 18
+11     16   106.636 - 116.330 159.120 - 169.065 not drawn
+1      17   9.694 - 19.388    169.065 - 179.010 seeds 1, 4, 7, 16
+3      17   29.083 - 38.777   169.065 - 179.010 seeds 2, 6, 8, release run
+4      17   38.777 - 48.471   169.065 - 179.010 seeds 2, 7, release run
+5      17   48.471 - 58.165   169.065 - 179.010 seeds 5, 7, 24
+6      17   58.165 - 67.859   169.065 - 179.010 seed 7
+7      17   67.859 - 77.553   169.065 - 179.010 seed 18
+8      17   77.553 - 87.248   169.065 - 179.010 seed 4
+9      17   87.248 - 96.942   169.065 - 179.010 seed 8
+10     17   96.942 - 106.636  169.065 - 179.010 seed 5
+11     17   106.636 - 116.330 169.065 - 179.010 not drawn
+====== ==== ================= ================= =====================================
+
+``changed windows not drawn 4 of 35``. The four windows lie in column 11 (x
+106.6 to 116.3 um), over the east edge of bank 1, where changed wires run
+north to south beside the bank (see the picture). They hold few signal
+wires, so the draw, which weights windows by signal wires,
+seldom takes them. The figure is above 0 after 30 seeds, so it stands in
+``signoff/pending`` as ``compact_eco_changed_windows`` (design review M1),
+and the README says so. The router's own check found 0 violations on the
+changed nets, and the drc check passed in every draw; neither is the deck
+on those four windows.
 
 The project's checks
 --------------------

@@ -1,5 +1,5 @@
 r20: release 1.3, five databases from a clean clone
-==================================================
+===================================================
 
 Release 1.3 is commit 6f2f6db. It adds the metal-only MISS_TUNNEL change on
 the compact derivative (level ``psaltery_tte_compact_eco``, run r19) to
