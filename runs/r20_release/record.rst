@@ -138,7 +138,10 @@ CI
 CI's script (``.ci/run``) passed on a clean clone of 03890ea with an empty
 ``HOME``: 34 of 34 checks in 11 minutes 56 seconds (16:39:45 to 16:51:41),
 while the ECO's record run and the first minutes of this release ran
-beside it. Release 1.3 differs from 03890ea only in the README and in
+beside it. On a clean clone of d837650, which adds only these records, the
+README's figures and ``signoff/pending``, it passed 34 of 34 in 8 minutes
+50 seconds (20:38:45 to 20:47:35) with nothing else running. Release 1.2's
+CI took 17 minutes 28 seconds. Release 1.3 differs from 03890ea only in the README and in
 ``runs/signoff.csv``, which CI does not read. On 370a167 the same script
 had failed 2 of 33 checks (16:16 to 16:30): the four-state check of the
 patched RTL and its bad-input test ran before the background synthesis had
