@@ -228,6 +228,15 @@ and the README says so. The router's own check found 0 violations on the
 changed nets, and the drc check passed in every draw; neither is the deck
 on those four windows.
 
+The figure above was read at 20:35 by ``checks/changed_windows.py`` with
+the same arguments as the Makefile's ``changed_windows`` rule, and again at
+20:48 by that rule with its list of runs given on the command line (the
+same result), since the release run's folder lies in the release clone's
+build, not in the working one: ``make changed_windows DRC_RUNS="<the
+drc_seed_N folders, one line> <release build>/signoff/psaltery_tte_compact_eco"``.
+The rule's own list holds the draws, run r19's folder and the working
+build's own release folder, where one exists.
+
 The project's checks
 --------------------
 
@@ -249,8 +258,8 @@ equivalence                PASS: the ECO netlist equals the patched RTL's synthe
                            ``scan_en`` held at 0), and the gate-copy bad-input test
 macro_placement            PASS against the derivative's macro table
 macro_placement_bad_input  FAIL: the test's frozen layout, release 1.0's ECO layout
-                           (``build/eco/3_route.def``), was not built in this folder; the release
-                           run builds it (run r20)
+                           (``build/eco/3_route.def``), was not built in this folder; in the
+                           release run, which builds it, the test passed (run r20)
 spare_census               PASS: 9 used, 459 left, and its bad-input test
 four_state                 PASS: CTRL reads known after the resets and ``MISS_TUNNEL`` is known
                            after the core reset, and its bad-input test (``MISS_TUNNEL`` with no
