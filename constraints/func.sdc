@@ -17,6 +17,11 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
+# Widen the macros' setup and hold times by the same 10%
+# The cell-delay lines leave a timing check as the view gives it, and -early 0.90 would shrink the hold time.
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram*]
+
 # Boundary cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
