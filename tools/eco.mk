@@ -57,21 +57,3 @@ $(ECO_GDS): $(BUILD)/stamps/eco_gds
 	@echo "Streaming the ECO layout to GDS"
 	klayout -zz -r flow/stream_gds.py -rd platform=$(abspath $(KIT_UPDATE)) -rd design=$(DESIGN) -rd macros="$(MACROS)" \
 		-rd layout_def=$(ECO_BUILD)/3_route.def -rd layout_gds=$@ 2>&1 | tee $(ECO_BUILD)/logs/gds.log
-
-# Release 1.3's metal-only change, one stage on the compact derivative's final routed database, at its own
-# thread count
-METAL_ECO_THREADS := 8
-METAL_ECO_START := $(COMPACT_BUILD)/10_final
-
-ifeq ($(GRADE),compact_eco)
-$(BUILD)/stamps/metal_eco: $(METAL_ECO_START).odb $(KIT_UPDATE_FILES) FORCE
-	$(call stamp,$(METAL_ECO_START).odb $(METAL_ECO_START).spef eco/miss_tunnel.tcl $(ECO_SHARED) $(KIT_UPDATE_FILES),$(LAYPNR_VERSION) $(METAL_ECO_THREADS))
-
-$(BUILD)/11_metal_eco.odb: $(BUILD)/stamps/metal_eco
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	@echo "Running the metal-only ECO stage on $(METAL_ECO_START).odb"
-	ECO_THREADS=$(METAL_ECO_THREADS) START_LAYOUT=$(METAL_ECO_START) $(LAYPNR) -log $(BUILD)/logs/11_metal_eco.log eco/miss_tunnel.tcl > /dev/null \
-		|| { tail -20 $(BUILD)/logs/11_metal_eco.log; exit 1; }
-
-$(BUILD)/11_metal_eco.def $(BUILD)/11_metal_eco.v $(BUILD)/11_metal_eco.spef: $(BUILD)/11_metal_eco.odb ;
-endif

@@ -1,4 +1,4 @@
-# Hand-off views of the frozen, ECO, grade, compact and metal-only change layouts: rules that run laypnr on the flow/handoff_* scripts
+# Hand-off views of the frozen, ECO, grade, compact and compact MISS_TUNNEL layouts: rules that run laypnr on the flow/handoff_* scripts
 # and KLayout on the GDS
 
 HANDOFF_DIR := $(BUILD)/handoff
@@ -18,11 +18,7 @@ handoff_frozen: $(HANDOFF_DIR)/frozen/work/passed
 handoff_eco: $(HANDOFF_DIR)/eco/work/passed
 handoff_fast: $(HANDOFF_DIR)/fast/work/passed
 handoff_compact: $(HANDOFF_DIR)/compact/work/passed
-
-# The metal-only change keeps the derivative's abstract, byte for byte
-handoff_compact_eco: $(HANDOFF_DIR)/compact_eco/work/passed $(HANDOFF_DIR)/compact/work/passed
-	cmp $(HANDOFF_DIR)/compact/$(DESIGN).lef $(HANDOFF_DIR)/compact_eco/$(DESIGN).lef
-	@echo "The metal-only change's abstract equals the compact derivative's"
+handoff_compact_eco: $(HANDOFF_DIR)/compact_eco/work/passed
 
 # Read a folder of views back: folder, kit folder, the layout's DEF, which gives the die, and the environment. Any error, any
 # warning outside the list above, or a view that the tools do not read fails the rule.
@@ -90,4 +86,4 @@ $(eval $(call handoff_views,frozen,$(BUILD)/10_final.odb,$(BUILD)/10_final.def,$
 $(eval $(call handoff_views,eco,$(ECO_BUILD)/3_route.odb,$(ECO_BUILD)/3_route.def,$(ECO_GDS),$(abspath $(KIT_UPDATE)),$(KIT_UPDATE_FILES)))
 $(eval $(call handoff_views,fast,$(FAST_BUILD)/eco/3_route.odb,$(FAST_BUILD)/eco/3_route.def,$(FAST_BUILD)/eco/$(DESIGN)_eco.gds,$(abspath $(FAST_BUILD)/kit_update),$(addprefix $(FAST_BUILD)/kit_update/,changes.txt setRC.tcl rcx_patterns.rules),CORE_PERIOD=833))
 $(eval $(call handoff_views,compact,$(COMPACT_BUILD)/10_final.odb,$(COMPACT_BUILD)/10_final.def,$(COMPACT_BUILD)/$(DESIGN).gds,$(abspath $(COMPACT_BUILD)/kit_update),$(addprefix $(COMPACT_BUILD)/kit_update/,changes.txt setRC.tcl rcx_patterns.rules)))
-$(eval $(call handoff_views,compact_eco,$(COMPACT_ECO_BUILD)/11_metal_eco.odb,$(COMPACT_ECO_BUILD)/11_metal_eco.def,$(COMPACT_ECO_BUILD)/$(DESIGN).gds,$(abspath $(COMPACT_ECO_BUILD)/kit_update),$(addprefix $(COMPACT_ECO_BUILD)/kit_update/,changes.txt setRC.tcl rcx_patterns.rules)))
+$(eval $(call handoff_views,compact_eco,$(COMPACT_ECO_BUILD)/10_final.odb,$(COMPACT_ECO_BUILD)/10_final.def,$(COMPACT_ECO_BUILD)/$(DESIGN).gds,$(abspath $(COMPACT_ECO_BUILD)/kit_update),$(addprefix $(COMPACT_ECO_BUILD)/kit_update/,changes.txt setRC.tcl rcx_patterns.rules)))
