@@ -15,9 +15,8 @@ RELEASE_ECO_DEF := build/eco/3_route.def
 # kit update's ECO on top. GRADE=fast builds the 1.2 GHz grade in a folder of its own: core_clk at 833 ps on
 # the kit update's copy from synthesis on. GRADE=compact builds the compact derivative in a folder of its own:
 # core_clk at 941 ps on the kit update's copy, in a smaller outline and with spare cells. The period, the kit and
-# the folder can also be given one by one. GRADE=compact_eco builds release 1.3's metal-only change on the
-# derivative in a folder of its own: the patched RTL's synthesis, the reference for equivalence, and the ECO
-# stage on the derivative's final routed database.
+# the folder can also be given one by one. GRADE=compact_eco builds the derivative with the CTRL[1] MISS_TUNNEL
+# bit of release 1.3 in a folder of its own, from the patched RTL, in the derivative's outline.
 GRADE ?=
 CORE_SITES := 4502
 CORE_ROWS := 718
@@ -51,10 +50,11 @@ CORE_SITES := 4081
 CORE_ROWS := 653
 TARGET_UTILIZATION := 58.8
 GRID_UPPER_PITCH := 10.8
+CLOCK_TREE_BUFFERS := $(foreach size,3 4f 5 6f 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 SPARE_CELLS := 1
 RTL := $(addprefix $(COMPACT_ECO_BUILD)/src/,$(RTL))
 else
-$(error GRADE is empty for release 1.0, fast for the 1.2 GHz grade, compact for the compact derivative or compact_eco for its metal-only change, not "$(GRADE)")
+$(error GRADE is empty for release 1.0, fast for the 1.2 GHz grade, compact for the compact derivative or compact_eco for the derivative with MISS_TUNNEL, not "$(GRADE)")
 endif
 export BUILD
 # The floorplan takes the core's size in sites and rows and the pitch of the M7 and M8 straps, and the scan chain
@@ -97,7 +97,7 @@ GRADE_STAMP += $(if $(filter-out 4502x718x21.6x0,$(CORE_SITES)x$(CORE_ROWS)x$(GR
 CLUSTER_STAMP := $(if $(filter-out 24,$(GATE_CLUSTER_LIMIT)), gate clusters $(GATE_CLUSTER_LIMIT))$(if $(CLOCK_TREE_BUFFERS), tree buffers $(CLOCK_TREE_BUFFERS))
 
 .DELETE_ON_ERROR:
-.PHONY: patched_sources eco_picture all synth floorplan scan_swap global_place scan_chains detail_place clock_tree global_route detail_route final gds picture final_picture congestion_picture cell_census equivalence clean FORCE
+.PHONY: patched_sources all synth floorplan scan_swap global_place scan_chains detail_place clock_tree global_route detail_route final gds picture final_picture congestion_picture cell_census equivalence clean FORCE
 
 all: detail_place picture
 
@@ -110,8 +110,8 @@ define stamp
 		if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Inputs of $(notdir $@) changed"; fi
 endef
 
-# Release 1.3's change to the RTL, the reference model and the bench, as patches applied to copies. The released
-# files stay as they are, so that releases 1.0 to 1.2 rebuild to their digests.
+# The MISS_TUNNEL bit's change to the RTL, the reference model and the bench, as patches applied to copies. Only
+# the compact level with MISS_TUNNEL carries the bit, so the other levels build from the files as they are.
 ECO_PATCHES := eco/miss_tunnel_rtl.patch eco/miss_tunnel_model.patch eco/miss_tunnel_tb.patch
 PATCHED_SOURCES := $(COMPACT_ECO_BUILD)/src/patched
 
@@ -158,12 +158,6 @@ congestion_picture: $(BUILD)/8_global_route.odb
 		-rd report=$(BUILD)/reports/8_global_route.congestion.rpt -rd lefs="$(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef)" \
 		-rd picture=$(BUILD)/8_global_route.congestion.png
 
-# Draw the metal-only change: the spare groups, the used ones and the changed nets' wires
-eco_picture: $(BUILD)/11_metal_eco.odb
-	klayout -zz -r flow/eco_picture.py -rd layout_def=$(BUILD)/11_metal_eco.def \
-		-rd changed_nets=$(BUILD)/reports/changed_nets.txt -rd lefs="$(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef)" \
-		-rd picture=$(BUILD)/11_metal_eco.png
-
 # Draw the final layout
 $(BUILD)/stamps/final_picture: $(BUILD)/10_final.odb FORCE
 	$(call stamp,$(BUILD)/10_final.def flow/picture.tcl,$(shell openroad -version))
@@ -181,8 +175,8 @@ cell_census: $(BUILD)/10_final.odb
 			| sed -n '/^registers/,$$p'; \
 	done
 
-# Merge the final layout with the cells' own layouts. The metal-only change's final layout is its ECO stage's.
-FINAL_STAGE := $(if $(filter compact_eco,$(GRADE)),11_metal_eco,10_final)
+# Merge the final layout with the cells' own layouts
+FINAL_STAGE := 10_final
 
 $(BUILD)/stamps/gds: $(BUILD)/$(FINAL_STAGE).odb FORCE
 	$(call stamp,$(BUILD)/$(FINAL_STAGE).def flow/stream_gds.py,$(shell klayout -v))
@@ -214,11 +208,8 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function: $(KIT_FILES) $(if $(filter compact_eco,$(GRADE)),$(PATCHED_SOURCES))
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
-# The metal-only change is never placed by the flow, so its early run takes the patched RTL's synthesis
-EARLY_LAYOUT := $(if $(filter compact_eco,$(GRADE)),$(BUILD)/1_synth.v,$(PLACED_DEF))
-
-early: $(if $(filter compact_eco,$(GRADE)),$(BUILD)/1_synth.v,$(BUILD)/6_detail_place.odb)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_LAYOUT) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
+early: $(BUILD)/6_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
 # Census of the frozen layout on the kit update's copy of the kit, with no repair
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
@@ -337,60 +328,29 @@ compact_checks:
 	$(call run_part,$(COMPACT_RESULTS),four_state_bad_input,,$(COMPACT_MAKE) four_state_bad_input)
 	$(call end_parts,$(COMPACT_RESULTS),Checks of the compact derivative's layout)
 
-# Release 1.3's metal-only change, held to the derivative's macro table, with the spare census and the four-state
-# start-up of its patched RTL. Its parts run in its own build. The ECO uses nine spare cells: the flop, a NOR2, an
-# inverter, an OAI22, an XOR2 and an AO22 of one group, and an AOI22, an inverter and a NAND2 of another. The flop
-# takes the name of the register that it becomes, as the ECO stage's list of renamed cells gives.
+# The derivative with MISS_TUNNEL, held to the derivative's macro table, with its floorplan checked on its placed
+# layout, the four-state start-up of its patched RTL and the hand mutants of the MISS_TUNNEL change. Its parts run
+# in its own build.
 COMPACT_ECO_RESULTS := $(CHECK_RESULTS)/compact_eco_checks.txt
 COMPACT_ECO_MAKE := $(MAKE) --no-print-directory GRADE=compact_eco
-COMPACT_ECO_LAYOUT := $(COMPACT_ECO_BUILD)/11_metal_eco
-METAL_ECO_SPARES := 9
-METAL_ECO_RENAMED := $(COMPACT_ECO_BUILD)/reports/renamed_cells.txt
-.PHONY: compact_eco_gds compact_eco_checks miss_tunnel_mutants spare_census spare_census_test
+COMPACT_ECO_LAYOUT := $(COMPACT_ECO_BUILD)/10_final
+.PHONY: compact_eco_gds compact_eco_checks miss_tunnel_mutants
 
-# The level needs the patched RTL's synthesis beside its layout, as the reference for equivalence
 compact_eco_gds:
-	$(COMPACT_ECO_MAKE) synth gds
+	$(COMPACT_ECO_MAKE) gds
 
 compact_eco_checks:
 	$(call layout_checks,$(COMPACT_ECO_RESULTS),$(COMPACT_ECO_LAYOUT).def,$(COMPACT_ECO_LAYOUT).v,$(COMPACT_ECO_LAYOUT).spef,$(RELEASE_ECO_DEF),$(abspath $(COMPACT_ECO_BUILD)/kit_update),$(COMPACT_ECO_BUILD)/simchecks,$(COMPACT_ECO_MAKE) MACRO_TABLE=$(COMPACT_MACRO_TABLE))
-	$(call run_part,$(COMPACT_ECO_RESULTS),spare_census,,$(MAKE) --no-print-directory spare_census SPARE_NETLIST=$(COMPACT_ECO_LAYOUT).v)
-	$(call run_part,$(COMPACT_ECO_RESULTS),spare_census_bad_input,,$(MAKE) --no-print-directory spare_census_test SPARE_NETLIST=$(COMPACT_ECO_LAYOUT).v)
+	$(call run_part,$(COMPACT_ECO_RESULTS),floorplan,,$(COMPACT_ECO_MAKE) floorplan_check)
+	$(call run_part,$(COMPACT_ECO_RESULTS),floorplan_bad_input,,$(COMPACT_ECO_MAKE) floorplan_check_test)
 	$(call run_part,$(COMPACT_ECO_RESULTS),four_state,,$(COMPACT_ECO_MAKE) four_state)
 	$(call run_part,$(COMPACT_ECO_RESULTS),four_state_bad_input,,$(COMPACT_ECO_MAKE) four_state_bad_input)
 	$(call run_part,$(COMPACT_ECO_RESULTS),miss_tunnel_mutants,,$(MAKE) --no-print-directory miss_tunnel_mutants)
-	$(call end_parts,$(COMPACT_ECO_RESULTS),Checks of the metal-only change's layout)
+	$(call end_parts,$(COMPACT_ECO_RESULTS),Checks of the layout with MISS_TUNNEL)
 
-# DRC draws of the metal-only change with other seeds, in the background, and its changed windows that no passing
-# drc run has drawn. A window counts when it holds a wire or via of a changed net that the derivative's layout
-# lacks. The runs are those of the draws, of the level's sign-off run and of the release run.
-DRC_SEEDS ?= 1 2 3
-DRC_JOBS ?= 3
-CHANGED_NETS := $(COMPACT_ECO_BUILD)/reports/changed_nets.txt
-DRC_RUNS = $(patsubst %/,%,$(wildcard $(COMPACT_ECO_BUILD)/signoff/drc_seed_*/ $(COMPACT_ECO_BUILD)/signoff/r19/ \
-	build/signoff/$(DESIGN)_compact_eco/))
-CHANGED_WINDOWS_RUN ?= build/signoff/$(DESIGN)_compact
-.PHONY: drc_draws changed_windows changed_windows_test
-
-drc_draws: $(COMPACT_ECO_LAYOUT).def $(COMPACT_ECO_BUILD)/$(DESIGN).gds
-	DRC_JOBS=$(DRC_JOBS) flow/drc_draws.sh $(DRC_SEEDS)
-
-changed_windows: $(COMPACT_ECO_LAYOUT).def $(CHANGED_NETS)
-	python3 checks/changed_windows.py -j 4 --start $(COMPACT_LAYOUT).def \
-		--lef $(COMPACT_ECO_BUILD)/kit_update/lef/asap7_tech_1x_201209.lef $(COMPACT_ECO_LAYOUT).def $(CHANGED_NETS) $(DRC_RUNS)
-
-changed_windows_test:
-	CHANGED_WINDOWS_DEF=$(COMPACT_LAYOUT).def CHANGED_WINDOWS_RUN=$(CHANGED_WINDOWS_RUN) tests/changed_windows_bad_input.sh
-
-# Bench runs on hand mutants of the change, each of which must fail
+# Bench runs on hand mutants of the MISS_TUNNEL change, each of which must fail
 miss_tunnel_mutants: $(PATCHED_SOURCES)
 	SIM_BUILD=$(COMPACT_ECO_BUILD)/simchecks tests/miss_tunnel_mutants.sh
-
-spare_census:
-	python3 checks/spare_census.py $(SPARE_NETLIST) --used $(METAL_ECO_SPARES) --renamed $(METAL_ECO_RENAMED)
-
-spare_census_test:
-	tests/spare_census_bad_input.sh $(SPARE_NETLIST) $(METAL_ECO_SPARES) $(METAL_ECO_RENAMED)
 
 # Write the macro placement table of a layout, such as the derivative's, for the macro check
 macro_table:
@@ -401,13 +361,12 @@ macro_table:
 		| sed 's/\\//g' | awk '{ printf "%-32s %-16s %8.3f %8.3f %s\n", $$1, $$2, $$3 / 1000, $$4 / 1000, $$5 }'
 
 # Build the five databases to GDS (release 1.0's frozen block and ECO, the 1.2 GHz grade, the compact derivative and
-# release 1.3's metal-only change on it), run the sign-off command and the project's checks on each and write the
-# hand-off views, outside CI. The flows of the frozen block, the grade and the derivative run side by side first, at
-# their own thread counts, then the metal-only change on the derivative's database, and the database parts after
-# them only check that each database stands. The routed layouts of release 1.0, the grade and the derivative are
-# compared with the digests of runs r10, r13 and r17. The project's checks and the hand-off views then run in the
-# background while the sign-off runs go SIGNOFF_PARALLEL at a time, each on SIGNOFF_CORES cores. A part runs even
-# when an earlier one failed, unless its database did not build, and only SIGNOFF PASS counts as a pass.
+# the derivative with MISS_TUNNEL), run the sign-off command and the project's checks on each and write the hand-off
+# views, outside CI. The flows of the frozen block, the grade and both compact levels run side by side first, at
+# their own thread counts, and the database parts after them only check that each database stands. The routed
+# layouts are compared with the digests of run LEVEL_DIGESTS_RUN. The project's checks and the hand-off views then
+# run in the background while the sign-off runs go SIGNOFF_PARALLEL at a time, each on SIGNOFF_CORES cores. A part
+# runs even when an earlier one failed, unless its database did not build, and only SIGNOFF PASS counts as a pass.
 # SIGNOFF_FLAGS adds options to every run (such as --release).
 FAST_CONFIG := signoff/$(DESIGN)_fast.toml
 COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
@@ -415,6 +374,8 @@ COMPACT_ECO_CONFIG := signoff/$(DESIGN)_compact_eco.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_RESULTS := $(BUILD)/signoff/results.txt
+LEVEL_DIGESTS_RUN := r21_reset_edges
+LEVEL_DIGESTS := runs/$(LEVEL_DIGESTS_RUN)/digests.sha256
 PROJECT_RESULTS := $(BUILD)/signoff/project_checks.txt
 PROJECT_PID := $(BUILD)/signoff/project_checks.pid
 LEVEL_SIGNOFFS := frozen_signoff eco_signoff fast_signoff compact_signoff compact_eco_signoff
@@ -448,15 +409,13 @@ level_signoffs: $(LEVEL_SIGNOFFS)
 signoff:
 	$(call start_parts,$(SIGNOFF_RESULTS))
 	@rm -f $(FINAL_RESULTS) $(ECO_RESULTS) $(FAST_RESULTS) $(COMPACT_RESULTS) $(COMPACT_ECO_RESULTS) $(PROJECT_RESULTS) $(BUILD)/signoff/*_signoff.log
-	$(call run_part,$(SIGNOFF_RESULTS),level_flows,,$(MAKE) --no-print-directory -j 3 gds fast_gds compact_gds)
+	$(call run_part,$(SIGNOFF_RESULTS),level_flows,,$(MAKE) --no-print-directory -j 4 gds fast_gds compact_gds compact_eco_gds)
 	$(call run_part,$(SIGNOFF_RESULTS),frozen_database,,$(MAKE) --no-print-directory gds)
 	$(call run_part,$(SIGNOFF_RESULTS),eco_database,,$(MAKE) --no-print-directory eco)
 	$(call run_part,$(SIGNOFF_RESULTS),fast_database,,$(MAKE) --no-print-directory fast_gds)
 	$(call run_part,$(SIGNOFF_RESULTS),compact_database,,$(MAKE) --no-print-directory compact_gds)
 	$(call run_part,$(SIGNOFF_RESULTS),compact_eco_database,compact_database,$(MAKE) --no-print-directory compact_eco_gds)
-	$(call run_part,$(SIGNOFF_RESULTS),digests,eco_database,sha256sum --strict -c runs/r10_release/digests.sha256)
-	$(call run_part,$(SIGNOFF_RESULTS),fast_digests,fast_database,sha256sum --strict -c runs/r13_fast_signoff/digests.sha256)
-	$(call run_part,$(SIGNOFF_RESULTS),compact_digests,compact_database,sha256sum --strict -c runs/r17_compact_signoff/digests.sha256)
+	$(call run_part,$(SIGNOFF_RESULTS),digests,compact_eco_database,sha256sum --strict -c $(LEVEL_DIGESTS))
 	@echo "=== project checks: started in the background $$(date -u +%T), log in $(BUILD)/signoff/project_checks.log"
 	@$(MAKE) --no-print-directory project_checks > $(BUILD)/signoff/project_checks.log 2>&1 & echo $$! > $(PROJECT_PID)
 	@echo "=== sign-off runs: $(SIGNOFF_PARALLEL) at a time on $(SIGNOFF_CORES) cores each, from $$(date -u +%T)"

@@ -49,15 +49,14 @@ collect_step() {
     count_step "$name" $?
 }
 
-# Apply release 1.3's patches to copies of the sources first, so that no two steps below apply them at once
+# Apply the MISS_TUNNEL patches to copies of the sources first, so that no two steps below apply them at once
 run_step compact_eco_sources GRADE=compact_eco patched_sources
 
-# Place the three levels side by side, each in its own build folder, and synthesize release 1.3's patched RTL,
-# while the RTL checks run
+# Place the four levels side by side, each in its own build folder, while the RTL checks run
 start_step layout detail_place picture
 start_step fast_layout GRADE=fast detail_place
 start_step compact_layout GRADE=compact detail_place
-start_step compact_eco_synth GRADE=compact_eco synth
+start_step compact_eco_layout GRADE=compact_eco detail_place
 run_step four_state four_state
 run_step four_state_bad_input four_state_bad_input
 run_step compact_eco_four_state GRADE=compact_eco four_state
@@ -71,7 +70,7 @@ run_step served_check_bad_input served_check_bad_input
 collect_step layout
 collect_step fast_layout
 collect_step compact_layout
-collect_step compact_eco_synth
+collect_step compact_eco_layout
 
 # Run the function checks beside the checks of the placed layouts
 start_step function function
@@ -87,13 +86,14 @@ run_step banned_cells_bad_input banned_cells_test
 run_step fast_floorplan GRADE=fast floorplan_check
 run_step compact_floorplan GRADE=compact floorplan_check
 run_step compact_floorplan_bad_input GRADE=compact floorplan_check_test
+run_step compact_eco_floorplan GRADE=compact_eco floorplan_check
 collect_step function
 
-# Run the early sign-off of each level side by side, and the grade's and release 1.3's benches beside them
+# Run the early sign-off of each level side by side, and the benches of the grade and of MISS_TUNNEL beside them
 start_step early early SIGNOFF_CORES=4
 start_step fast_early GRADE=fast early SIGNOFF_CORES=4
 start_step compact_early GRADE=compact early SIGNOFF_CORES=4
-start_step compact_eco_early GRADE=compact_eco early SIGNOFF_CORES=2
+start_step compact_eco_early GRADE=compact_eco early SIGNOFF_CORES=3
 run_step fast_bench GRADE=fast function FUNCTION_CHECKS=lock,design,bench SIGNOFF_CORES=3
 run_step compact_eco_bench GRADE=compact_eco function FUNCTION_CHECKS=lock,design,bench SIGNOFF_CORES=3
 collect_step early
