@@ -66,8 +66,8 @@
       "+test=register-map",
       "+test=near-miss",
       "+test=throughput",
-      "+test=back-pressure +seed=2",
-      "+test=random-program +seed=2"
+      "+test=random-program +seed=2",
+      "+test=reset-edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,10 +21,10 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
 +  realtime reg_reset_fall_time;
 +  bit      reg_abandon_open;
 +  int      reg_open_version;
+   longint  reg_fall_cycle;
+   longint  reg_fall_due_cycle;
  
-   // Register driver
-   reg_access_t reg_queue[$];
-@@ -362,10 +371,11 @@
+@@ -382,10 +391,11 @@
      endfunction
  
      function string describe(decision_t d);
@@ -38,7 +38,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
      endfunction
  
      function void dump_packet(tb_packet p);
-@@ -544,9 +554,15 @@
+@@ -566,9 +576,15 @@
            if (reg_version_index != versions.size() - 1) begin
              fail("bench: abandoned write is not the newest version");
            end
@@ -57,15 +57,15 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
          end
          reg_active = 0;
          reg_done_count++;
-@@ -594,6 +610,7 @@
-       if (reg_reset_start) begin
+@@ -618,6 +634,7 @@
          reg_reset_start = 0;
+         reg_fall_due_cycle = 0;
          reg_rst_n = 1'b0;
 +        reg_reset_fall_time = $realtime;
-         abandon_access();
+         reg_fall_cycle = reg_cycle_count;
+         reg_fall_edges = 0;
        end else if (!reg_rst_n) begin
-         if (reg_reset_hold > 0) begin
-@@ -852,6 +869,16 @@
+@@ -880,6 +897,16 @@
          end else begin
            stat_no_lookup++;
          end
@@ -82,7 +82,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        end
        if (p.error) begin
          stat_error_flag++;
-@@ -886,6 +913,13 @@
+@@ -914,6 +941,13 @@
            fail($sformatf("packet %0d left before its window was complete", p.number));
          end
          compute_candidates(p);
@@ -96,7 +96,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
          latency = cycle - p.accept_cycle;
          if (latency_check) begin
            if (latency > latency_max) begin
-@@ -1098,6 +1132,41 @@
+@@ -1159,6 +1193,41 @@
        end
      endtask
  
@@ -138,7 +138,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
      task wait_table_access();
        while (!(reg_active && {reg_current.addr[15:2], 2'b00} == ADDR_TABLE_ACCESS)) begin
          @(negedge reg_clk);
-@@ -1600,6 +1669,83 @@
+@@ -1661,6 +1730,83 @@
                 count_discarded);
      endtask
  
@@ -222,7 +222,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
      // Parse program
      task program_parser(tte_model parse_program, bit enable);
        int used;
-@@ -1680,6 +1826,14 @@
+@@ -1741,6 +1887,14 @@
                 stat_bank[1]);
        $display("summary: out of reach %0d, looked up and missed %0d, not looked up %0d, error flag %0d, strip %0d..%0d",
                 stat_reach, stat_lookup_miss, stat_no_lookup, stat_error_flag, stat_strip_min, stat_strip_max);
@@ -237,7 +237,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        $display("BENCH PASS");
        $finish;
      endtask
-@@ -1726,6 +1880,12 @@
+@@ -1787,6 +1941,12 @@
            || d.key != 156'h1123456_00000000_00000000_00000000_0a010203 || d.hash1 != 8'h4E || d.hit) begin
          fail($sformatf("model self-test: IPv4 VXLAN walk gives %s", describe(d)));
        end
@@ -250,7 +250,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        m.bank[1][8'h4E] = {15'h0, 1'b1, 20'hABCDE, d.key};
        d = m.decide(p, p.bytes.size());
        if (!d.terminated || d.hit_bank != 1 || d.context_id != 20'hABCDE
-@@ -1733,9 +1893,15 @@
+@@ -1794,9 +1954,15 @@
          fail($sformatf("model self-test: IPv4 VXLAN lookup gives %s", describe(d)));
        end
        d = m.decide(p, 50);
@@ -267,7 +267,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
  
        s = default_stack();
        s.vlans = 2;
-@@ -1879,8 +2045,15 @@
+@@ -1940,8 +2106,15 @@
        measure_armed = 1;
        window_cycles = 0;
        window_beats = 0;
@@ -284,7 +284,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        $display("workload: %0d beats accepted in a window of %0d cycles", window_beats, window_cycles);
        $display("FIGURE accepted_beats_per_kcycle %0d", (window_beats * 1000) / window_cycles);
        $display("FIGURE first_beat_latency_cycles %0d", latency_max);
-@@ -2487,7 +2660,19 @@
+@@ -2548,7 +2721,19 @@
        reg_write(ADDR_TABLE_DATA0 + 16'h08, 32'h8421_1248);
        reg_expect_model(ADDR_TABLE_DATA0 + 16'h08, "TABLE_DATA2");
        reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
@@ -305,7 +305,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        reg_expect(ADDR_PARSE_STATUS, 32'h0, "PARSE_STATUS clear");
  
        // Read the parse program back
-@@ -2587,15 +2772,15 @@
+@@ -2648,15 +2833,15 @@
          fail("bench: hits missing in one bank");
        end
  
@@ -324,7 +324,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        reg_post(1'b1, ADDR_PROFILE + 16'(4 * 4), spec_program().profile[4]);
        reg_post(1'b1, ADDR_ENTRY + 16'(64 * 2 + 8 * 7), 32'hFFFF_2000);
        reg_wait_idle();
-@@ -2655,7 +2840,11 @@
+@@ -2716,7 +2901,11 @@
      endtask
  
      // Core reset alone, in traffic and between packets
@@ -337,7 +337,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        reg_post(1'b1, address, data);
        while (!(reg_active && reg_current.addr == address)) begin
          @(negedge reg_clk);
-@@ -2663,10 +2852,14 @@
+@@ -2724,10 +2913,14 @@
        if (offset > 0) begin
          wait_reg_cycles(offset);
        end
@@ -354,7 +354,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        while ($realtime < core_clear_end_time) begin
          @(negedge core_clk);
        end
-@@ -2679,17 +2872,23 @@
+@@ -2740,17 +2933,23 @@
        int quiet_latency;
        int offsets[3];
        int index;
@@ -379,7 +379,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
          send_stack(s, "before reset", INTENT_ANY, 0);
        end
        wait_core_cycles(300);
-@@ -2720,7 +2919,7 @@
+@@ -2781,7 +2980,7 @@
          fail("bench: no beats discarded after the reset");
        end
        check_entry_readback(t.bank, t.index, "entry written after the reset");
@@ -388,7 +388,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        reg_expect(ADDR_PROFILE + 16'(4 * 2), 32'h0, "profile cleared by the core reset");
        reg_expect_model(ADDR_ENTRY + 16'(64 * 1 + 4), "level entry after the core reset");
        reg_expect(ADDR_SCRATCH, 32'hC0DE_0001, "SCRATCH kept through a core reset");
-@@ -2735,9 +2934,11 @@
+@@ -2796,9 +2995,11 @@
        wait_drained(20000);
        check_counters("after the first packets");
  
@@ -403,7 +403,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        pool.delete();
        clear_bank_used();
        s = tunnel_stack(t);
-@@ -2750,6 +2951,7 @@
+@@ -2811,6 +3012,7 @@
        if (count_discarded != 6) begin
          fail($sformatf("bench: %0d beats discarded, expected the 6 of the next packet", count_discarded));
        end
@@ -411,7 +411,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        check_counters("after the reset between packets");
  
        // Accesses during a long reset
-@@ -2772,9 +2974,17 @@
+@@ -2833,9 +3035,17 @@
        quiet_latency = reg_last_latency;
        $display("core reset: a parse-table write takes %0d reg_clk cycles when idle", quiet_latency);
        offsets = '{0, quiet_latency - 3, quiet_latency - 1};
@@ -431,7 +431,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        end
        table_access_sweep();
        reg_expect(ADDR_STATUS, 32'h0, "CORE_BUSY at the end");
-@@ -2921,13 +3131,16 @@
+@@ -2982,13 +3192,16 @@
      task test_register_reset();
        tunnel_t t;
        stack_t s;
@@ -448,7 +448,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
  
        $display("register reset: table write waiting under a flood");
        t = new_tunnel(TUNNEL_VXLAN, 0);
-@@ -2962,7 +3175,7 @@
+@@ -3023,7 +3236,7 @@
        end
        reg_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after the register reset");
        reg_expect(ADDR_ID, ID_VALUE, "ID after the register reset");
@@ -457,7 +457,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        if (source_idle()) begin
          fail("bench: flood ended before the register reset was checked");
        end
-@@ -3007,14 +3220,46 @@
+@@ -3068,14 +3281,46 @@
          end
        end
  
@@ -506,7 +506,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        wait_drained(40000);
  
        // Drop a core write that waits for the table clear
-@@ -3037,7 +3282,7 @@
+@@ -3098,7 +3343,7 @@
          @(negedge core_clk);
        end
        reg_expect_model(ADDR_PROFILE + 16'(4 * 5), "profile write dropped by a register reset in the table clear");
@@ -515,7 +515,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        finish_run();
      endtask
  
-@@ -3932,7 +4177,7 @@
+@@ -3993,7 +4238,7 @@
      // Load a program with PARSE_EN low, writing only the words that change
      task load_program_changes(tte_model parse_program);
        wait_drained(20000);
@@ -524,7 +524,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        for (int t = 0; t < 16; t++) begin
          if (versions[$].profile[t] != parse_program.profile[t]) begin
            reg_post(1'b1, ADDR_PROFILE + 16'(4 * t), parse_program.profile[t]);
-@@ -3948,7 +4193,7 @@
+@@ -4009,7 +4254,7 @@
            end
          end
        end
@@ -533,7 +533,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        reg_wait_idle();
      endtask
  
-@@ -3984,6 +4229,7 @@
+@@ -4045,6 +4290,7 @@
        ready_percent = 100;
        ready_hold_check = 1;
        setup(2);
@@ -541,7 +541,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
  
        // Turn one compared bit of each rule at each level it serves
        rule_names = '{"Ether to VLAN", "Ether to QinQ", "Ether to IPv4", "Ether to IPv6", "VLAN to VLAN", "IP to UDP",
-@@ -4104,6 +4350,24 @@
+@@ -4165,6 +4411,24 @@
          send(mixed_packet(60), rand_range(0, 1));
        end
        wait_drained(20000);
@@ -566,7 +566,7 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
        finish_run();
      endtask
  
-@@ -4197,6 +4461,14 @@
+@@ -4648,6 +4912,14 @@
      ready_seen_high = 0;
      mac_ready_falls = 0;
      mac_ready_previous = 0;
@@ -581,13 +581,13 @@ diff -ru a/tb/tte_tb.sv b/tb/tte_tb.sv
      core_in_reset = 1;
      core_reset_start = 0;
      core_reset_hold = 0;
-@@ -4214,6 +4486,9 @@
+@@ -4665,6 +4937,9 @@
      reg_reset_hold = 0;
      reg_rise_count = 0;
      reg_release_cycle = 0;
 +    reg_reset_fall_time = 0.0;
 +    reg_abandon_open = 0;
 +    reg_open_version = -1;
-     reg_queue.delete();
-     reg_active = 0;
-     reg_posted_count = 0;
+     reg_fall_cycle = 0;
+     reg_fall_due_cycle = 0;
+     edge_check = 0;
