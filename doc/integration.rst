@@ -293,7 +293,9 @@ held at 0 in the functional mode and at 1 in the shift mode, so its budget
 binds nothing.
 
 Every output of the block leaves from a register, and every input ends at
-a register or a clock-gate enable. The table gives the slack that the block
+a register or a clock-gate enable. ``mac_tready``, ``cls_tvalid`` and
+``reg_ack`` pass one gate after their register, which holds each low while
+the reset of its domain acts. The table gives the slack that the block
 keeps beyond its share in the functional mode. In the shift mode every port
 but the resets keeps at least 5,469 ps of setup slack at SS, and its hold
 slack is the same as in the functional mode.

@@ -43,7 +43,7 @@ Port                 Direction Description
 A packet is one or more beats ending with ``mac_tlast``. A packet may start on
 any beat. On the last beat ``mac_tkeep`` must be contiguous from bit 0 and
 not zero, which gives the packet length. ``mac_tready`` leaves from a
-register. It is low while the core is in reset or clearing the termination
+register through a gate that holds it low while the core reset acts. It is low while the core is in reset or clearing the termination
 table, and whenever a further packet could overflow the decision queue or
 the delay buffer. With ``cls_tready`` held high it never falls once the clear
 has ended.
@@ -62,7 +62,8 @@ Port                 Direction Description
 ``cls_tready``       in        Beat taken when ``cls_tvalid`` and ``cls_tready`` are high
 ==================== ========= ==========================================================
 
-Every ``cls_`` output leaves from a register. Packets leave in the order in
+Every ``cls_`` output leaves from a register, and ``cls_tvalid`` passes a
+gate after it that holds it low while the core reset acts. Packets leave in the order in
 which they arrived. A miss leaves byte for byte as it came in. A hit leaves
 without its first ``inner offset`` bytes, so its first beat starts with the
 inner Ethernet header. ``cls_tvalid`` may fall between the beats of a packet.
@@ -112,8 +113,9 @@ access starts when ``reg_req`` rises. Hold ``reg_we``, ``reg_addr`` and
 is high; the access completes in that cycle. You may then drop ``reg_req``,
 or keep it high with the next access's address and data. ``reg_ack`` never
 rises while ``reg_req`` is low or from the first ``reg_clk`` edge at which the
-register reset acts, and rises at most once per access. ``reg_ack`` and ``reg_rdata``
-leave from registers.
+register reset acts, and rises at most once per access. ``reg_rdata``
+leaves from registers, and ``reg_ack`` from a register through a gate that
+holds it low while the register reset acts.
 
 Registers in the register block (``ID``, ``STATUS``, ``SCRATCH``) acknowledge
 in the cycle after ``reg_req`` rises, whatever the core is doing. Every other

@@ -283,7 +283,8 @@ its decision enters the realigner, whatever the strip length.
 Back-pressure
 -------------
 
-``mac_tready`` is registered. It falls when the packets whose first beat has
+``mac_tready`` comes from a register, through a gate that holds it low while
+the core reset acts. It falls when the packets whose first beat has
 been accepted and whose decision has not yet been taken from the decision
 queue, plus two, would exceed 32, or when the delay
 buffer could overflow, and while the core is in reset or clearing the table.

@@ -11,7 +11,7 @@ module tte_capture #(
   input  wire                      mac_tlast,
   input  wire                      mac_tuser,
   input  wire                      mac_tvalid,
-  output reg                       mac_tready,
+  output wire                      mac_tready,
   input  wire                      packet_released,
   input  wire                      buffer_ready,
   input  wire                      table_ready,
@@ -35,6 +35,12 @@ module tte_capture #(
   reg       at_second;
   reg       discarding;
   reg [5:0] packets_in_flight;
+  reg       ready_registered;
+
+  // Hold the handshake off while the reset acts
+  // The ready register clears one edge after the synchronized reset rises, so
+  // without the gate a beat offered in that cycle would be taken and lost.
+  assign mac_tready = ready_registered & ~reset;
 
   wire accept = mac_tvalid & mac_tready;
   wire packet_start = accept & ~in_packet & ~discarding;
@@ -57,10 +63,10 @@ module tte_capture #(
   always @(posedge clk) begin
     if (reset) begin
       packets_in_flight <= 6'd0;
-      mac_tready <= 1'b0;
+      ready_registered <= 1'b0;
     end else begin
       packets_in_flight <= packets_in_flight + {5'd0, packet_start} - {5'd0, packet_released};
-      mac_tready <= table_ready & buffer_ready & (packets_in_flight <= PACKET_LIMIT);
+      ready_registered <= table_ready & buffer_ready & (packets_in_flight <= PACKET_LIMIT);
     end
   end
 

@@ -20,7 +20,7 @@ module tte_realign (
   output wire [63:0]   cls_tkeep,
   output reg           cls_tlast,
   output wire [31:0]   cls_tuser,
-  output reg           cls_tvalid,
+  output wire          cls_tvalid,
   output reg           packet_released
 );
 
@@ -272,6 +272,13 @@ module tte_realign (
   reg  [31:0]  skid_user_inverted;
   wire         skid_clk;
   wire         stage_fire = shift_valid & advance;
+  reg          valid_registered;
+
+  // Hold the handshake off while the reset acts
+  // The valid register clears one edge after the synchronized reset rises, so
+  // without the gate the classifier could take a beat in that cycle.
+  assign cls_tvalid = valid_registered & ~reset;
+
   wire         output_free = ~cls_tvalid | cls_tready;
   wire         output_load = output_free & (skid_valid | stage_fire);
   wire         skid_valid_next = ~output_free & (skid_valid | stage_fire);
@@ -303,11 +310,11 @@ module tte_realign (
   // Reset tlast with tvalid so that no control output is unknown after reset
   always @(posedge clk) begin
     if (reset) begin
-      cls_tvalid <= 1'b0;
+      valid_registered <= 1'b0;
       cls_tlast <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      cls_tvalid <= ~output_free | skid_valid | stage_fire;
+      valid_registered <= ~output_free | skid_valid | stage_fire;
       skid_valid <= skid_valid_next;
       if (output_load) begin
         cls_tlast <= skid_valid ? skid_last : shift_last;

@@ -10,7 +10,7 @@ module tte_regs (
   input  wire        core_acknowledge,
   input  wire [31:0] core_read_data,
   input  wire        core_busy,
-  output reg         reg_ack,
+  output wire        reg_ack,
   output reg  [31:0] reg_rdata,
   output reg         core_request,
   output reg         core_write,
@@ -25,6 +25,12 @@ module tte_regs (
 
   reg [31:0] scratch;
   reg        access_owned;
+  reg        ack_registered;
+
+  // Hold the acknowledge off while the reset acts
+  // The acknowledge register clears one edge after the synchronized reset
+  // rises, so without the gate an access could complete in that cycle.
+  assign reg_ack = ack_registered & ~reset;
 
   // Synchronize the core levels
   tte_sync u_acknowledge_sync (
@@ -90,9 +96,9 @@ module tte_regs (
   // Acknowledge the access
   always @(posedge reg_clk) begin
     if (reset) begin
-      reg_ack <= 1'b0;
+      ack_registered <= 1'b0;
     end else begin
-      reg_ack <= local_access | core_answer;
+      ack_registered <= local_access | core_answer;
     end
   end
 
