@@ -240,7 +240,10 @@ Resets
 Both resets are active low and asserted asynchronously. Each one is released
 inside the block through two-stage synchronizers, so you may drive them from
 any clock domain or from none. A reset takes effect two edges of its clock
-after the pin falls, and ends two edges after it rises. The block bounds the
+after the pin falls, and ends two edges after it rises. No handshake on the
+ports of its domain completes from the third edge after the pin falls, and a
+register access is served if ``reg_req`` is high at the third ``reg_clk``
+edge after ``reg_rst_n`` rises. The block bounds the
 wire from each reset pin to its first synchronizer stages to one
 ``core_clk`` period, which run r07 meets with at least 872 ps to spare.
 

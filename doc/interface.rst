@@ -21,7 +21,11 @@ Port           Direction Description
 
 Each reset is sampled by a two-stage synchronizer in its own domain, so a
 reset acts two clock edges after the pin falls and ends two edges after it
-rises. Hold each reset low for at least four cycles of its clock, with the
+rises. No handshake on the ports of its domain completes from the third edge
+after the pin falls (``mac_`` and ``cls_`` for ``core_rst_n``, the register
+port for ``reg_rst_n``). A register access is served if ``reg_req`` is high
+at the third ``reg_clk`` edge after ``reg_rst_n`` rises, including a request
+raised during the reset and held. Hold each reset low for at least four cycles of its clock, with the
 clock running. The register reset also reaches the core half of the register
 crossing through its own synchronizer on ``core_clk``, so it acts there two
 ``core_clk`` edges after ``reg_rst_n`` falls.
@@ -120,16 +124,19 @@ holds it low while the register reset acts.
 Registers in the register block (``ID``, ``STATUS``, ``SCRATCH``) acknowledge
 in the cycle after ``reg_req`` rises, whatever the core is doing. Every other
 address belongs to the core and is carried across to ``core_clk``. A core
-access is acknowledged only once the core has carried it out, which takes
-four ``reg_clk`` cycles, and longer while the core waits (see below). The
-handshake back from the core then takes three more cycles, so core accesses
-can follow each other every seven cycles, and a register-block access can be
+access is acknowledged only once the core has carried it out. From an idle
+handshake that is at the fourth ``reg_clk`` edge after the one at which
+``reg_req`` is first sampled high, and later while the core waits (see
+below). The handshake back from the core then takes two more cycles, so core
+accesses can follow each other every six cycles, each acknowledged six
+cycles after the previous ``reg_ack``, and a register-block access can be
 served in between.
 
 A core read returns the value that the register held when the core carried
 out the access. With the core out of reset and no table access waiting, that
 is no later than the fourth ``core_clk`` rising edge after the ``reg_clk``
-edge at which ``reg_req`` is first sampled high. The read data is then held
+edge at which ``reg_req`` is first sampled high. With ``reg_req`` held high
+from the previous access, count from the next ``reg_clk`` edge. The read data is then held
 until ``reg_ack``, so an event counted after that edge shows only in the next
 read of the counter.
 
@@ -153,7 +160,8 @@ shift mode, ``scan_en`` opens every clock gate and holds the SRAMs disabled.
 Register map
 ------------
 
-Unlisted addresses read 0 and ignore writes. Reserved bits read 0.
+Unlisted addresses read 0 and ignore writes. Reserved bits read 0 and are
+ignored on writes.
 
 ============== ==================== ====== ============ ==========================================
 Address        Name                 Access Reset        Description
@@ -166,7 +174,7 @@ Address        Name                 Access Reset        Description
                                                         [1] ``MISS_TUNNEL``: report the key's tunnel type on a miss
                                                         (release 1.3 on)
 ``0x0104``     ``PARSE_STATUS``     RW1C   0            [0] ``WRITE_REFUSED``: a parse-table write came while ``PARSE_EN`` was 1
-``0x0110``     ``PACKETS``          RO     0            Packets accepted on ``mac_``
+``0x0110``     ``PACKETS``          RO     0            Packets accepted on ``mac_``, not counting those discarded after a core reset
 ``0x0114``     ``LOOKUPS``          RO     0            Packets looked up in the termination table
 ``0x0118``     ``TERMINATED``       RO     0            Packets that hit and were stripped
 ``0x011C``     ``OUT_OF_REACH``     RO     0            Hits passed as misses by the strip rule
@@ -191,14 +199,16 @@ It exists from release 1.3 on. The databases of releases 1.0 to 1.2 (release
 derivative) read ``CTRL[1]`` as 0 and ignore a write to it.
 
 The counters count up by one, wrap at 2\ :sup:`32` and clear on a core reset.
-A core reset clears the ``VALID`` bit of every level entry and leaves the
-entry's other fields as they were, so no entry matches until you write it
-again.
+A core reset clears every ``PROFILE`` word and the ``VALID`` bit of every
+level entry, and leaves the entry's other fields as they were, so no entry
+matches until you write it again.
 
 ``STATUS.CORE_BUSY`` is ``core_clk``'s view of the core reset and the table
 clear, brought to ``reg_clk`` through a two-stage synchronizer. It reads 1
 from a few cycles after ``core_rst_n`` falls until a few cycles after the
-table clear ends.
+table clear ends. The register reset does not reset this synchronizer, so
+``STATUS`` gives the core's state from the first access after a register
+reset.
 
 ``TABLE_ACCESS`` has ``[7:0]`` ``INDEX``, ``[8]`` ``BANK`` and ``[16]`` ``WRITE``.
 A write with ``WRITE`` = 1 copies ``TABLE_DATA0`` to ``TABLE_DATA5`` into
@@ -224,7 +234,8 @@ Bits        Field         Description
 Key bits    Field            Description
 =========== ================ ======================================================
 [127:0]     ``DESTINATION``  Outer IP destination; the first address byte in [127:120]
-                             for IPv6, and the IPv4 address in [31:0] above 96 zeros
+                             for IPv6, and the IPv4 address in [31:0], first byte in
+                             [31:24], above 96 zeros
 [151:128]   ``VNI``          VXLAN VNI, GENEVE VNI or NVGRE VSID; first byte in [151:144]
 [153:152]   ``TUNNEL``       1 VXLAN, 2 GENEVE, 3 NVGRE
 [154]       \-               0
@@ -311,8 +322,9 @@ A core access during a core reset or the table clear The access waits until the 
 A core access when the core reset ends               Served after the clear, as above. A termination write made in the
                                                      first ``reg_clk`` cycle after ``core_rst_n`` rises is therefore
                                                      kept, and hits.
-A register access when the register reset ends       Served normally from the first cycle in which the register block is
-                                                     out of reset.
+A register access when the register reset ends       Served if ``reg_req`` is high at the third ``reg_clk`` edge after
+                                                     ``reg_rst_n`` rises, including a request raised during the reset
+                                                     and held.
 A core reset before a core access is acknowledged    An access that ran before the reset is acknowledged and is not run
                                                      again. Its effect on core state is then cleared by the reset. An
                                                      access still running when the reset comes, such as a table read

@@ -59,10 +59,9 @@ completes its handshake on ``cls_``, with ``cls_tready`` held high and the
 beats of the packet arriving back to back. The stages load
 2 + 12 + 2 + 1 + 3 + 1 + 3 = 24 registers. The window of a packet of two
 or more beats waits one cycle for beat 1, so its first output beat completes
-its handshake in cycle 25, and that of a one-beat packet in cycle 24. The limit is 27 cycles, which leaves two
-cycles of margin. The figure does not depend on the strip length, because the
-delay buffer's prefetch already holds the first beats of the packet when its
-decision arrives.
+its handshake in cycle 25, and that of a one-beat packet in cycle 24. These
+figures hold for a packet that follows a gap in the input. A packet directly
+behind another takes at most 26 cycles. The limit is 27 cycles.
 
 Throughput is one beat per cycle in and out for any mix of packet lengths,
 which is 400GbE line rate for 64-byte packets and for 75 bytes and longer. A
@@ -295,8 +294,9 @@ is lost, duplicated or reordered.
 Resets
 ------
 
-A core reset alone clears the core domain, the parse tables, ``CTRL``, the
-counters and, by the sweep, the termination table. It drops the packets in
+A core reset alone clears the core domain, every ``PROFILE`` word and the
+``VALID`` bit of every level entry, ``CTRL``, the counters and, by the sweep,
+the termination table. It drops the packets in
 flight. ``mac_tready`` and ``cls_tvalid`` are low during it, and a packet that
 was leaving on ``cls_`` is cut without ``cls_tlast``. After the table clear the
 capture accepts and discards beats up to and including the first
@@ -306,9 +306,9 @@ had started.
 A register reset alone resets the register block and the core half of the
 crossing, and leaves traffic running with the tables as they are.
 
-Only control and valid registers are reset, synchronously, from a two-stage
-reset synchronizer in each domain, because ASAP7's scan flops have no
-asynchronous reset.
+Only control and valid registers and the profiles are reset, synchronously,
+from a two-stage reset synchronizer in each domain, because ASAP7's scan
+flops have no asynchronous reset.
 
 Register crossing
 -----------------
