@@ -6,7 +6,8 @@ design work (R1 to R16) and again during the first full pass (R17 to
 R20). The 1.2 GHz grade's budgets were reviewed before its limits were
 fixed (S1 to S4), the compact derivative's plan before its work began
 (C1 to C7), and the plan of release 1.3's metal-only change on the
-derivative before its work began (M1 to M4). This table keeps each fault that a case showed, how serious it is,
+derivative before its work began (M1 to M4). From release 1.4 that level is
+laid out by the derivative's flow, so M1 to M4 concern release 1.3 alone. This table keeps each fault that a case showed, how serious it is,
 the change made to the plan or the reason for none, and the bench run or
 flow run that covers it. Bench runs are named by their plusarg (``+test=...``).
 

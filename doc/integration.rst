@@ -423,7 +423,7 @@ The SRAM macros (``fakeram_256x128``, ``fakeram_256x64``,
 ``fakeram7_64x256`` and ``fakeram7_64x21``) are abstract views of the kit,
 with timing at 0.7 V and 25 C only. Every corner reads that one view.
 Sign-off derates the macros' cell delays by 10%, early and late, where
-every other cell gets 5%. Figures that rest on these views are estimates.
+every other cell gets 5%, and widens their setup and hold times by 10%. Figures that rest on these views are estimates.
 
 - Paths into and out of the macros are estimates at every corner. In run r07
   the worst setup slack into a macro pin is +277.9 ps at SS and the worst
@@ -739,128 +739,62 @@ without ``set_driving_cell``. The read-back finds 602 drivers without
 parasitics, none with a load. They are outputs left open, 416 of them the
 spare gates' outputs.
 
-Metal-only change (release 1.3)
--------------------------------
+Compact derivative with MISS_TUNNEL
+-----------------------------------
 
-Release 1.3 (level ``psaltery_tte_compact_eco``) is the compact derivative
-with one functional change made in metal alone: the bit ``CTRL[1]``
-``MISS_TUNNEL``. It takes the derivative's place on the chip unchanged: the
-same top module, ``psaltery_tte``, ports, pins, outline, macros, clocks,
-modes, port budgets and supply pins, and every cell of the derivative in
-its place, so the base layers are those of release 1.2. Figures come from
-run r19, the level's run on the ECO layout, unless a table names another
-run.
+The level ``psaltery_tte_compact_eco`` is the compact derivative with the
+bit ``CTRL[1]`` ``MISS_TUNNEL``, from release 1.3 on. It takes the
+derivative's place on the chip unchanged: the same top module,
+``psaltery_tte``, ports, pins, pin order, outline, macro places, clocks,
+modes, port budgets, grid and supply pins, held by its sign-off run's
+``[frozen]`` against the derivative's layout. Its cells and wires are its
+own, laid out by the derivative's flow from the patched RTL with
+``make compact_eco_gds`` in ``build/compact_eco``. It carries the
+derivative's 572 spare cells, all unused.
 
 What changed
 ~~~~~~~~~~~~
 
-``CTRL.MISS_TUNNEL`` is 0 after a core reset, so the block starts as
-release 1.2 did, and a register reset keeps it. Software that never writes
+``CTRL.MISS_TUNNEL`` is 0 after a core reset, so the block starts as the
+derivative does, and a register reset keeps it. Software that never writes
 it sees no change. With the bit set, a packet that was looked up in the
 termination table and is not terminated leaves with ``cls_tuser``
 ``TUNNEL`` equal to the tunnel type of its key (1 VXLAN, 2 GENEVE, 3
 NVGRE), and ``TERMINATED``, ``CONTEXT`` and ``OFFSET`` 0. The bytes, the
-counters and the other bits are as in release 1.2, and ``cls_tuser[31:1]``
+counters and the other bits are as in the derivative, and ``cls_tuser[31:1]``
 stays constant over a packet. A packet that was not looked up keeps
 ``TUNNEL`` 0. The classifier can then tell a tunnelled packet with an
-unknown VNI from a packet without a tunnel; it must still take
+unknown VNI from a packet without a tunnel. It must still take
 ``TERMINATED`` as the sign of a stripped packet, since a ``TUNNEL`` other
 than 0 no longer means one. The interface description gives the bit in
 Register map, its effect in Classifier stream (east) and the order of a
-``CTRL`` write against packets in Where requests meet. The ID register does
-not tell release 1.3 from 1.2. Software that needs to know can write
+``CTRL`` write against packets in Where requests meet. The ID register
+reads the same on every level. Software that needs to know can write
 ``CTRL`` with bit 1 set (and ``PARSE_EN`` as it wants it) and read it back:
-bit 1 reads 1 only on release 1.3, since the earlier databases read it as
-0.
+bit 1 reads 1 only on this level.
 
-Which views change
-~~~~~~~~~~~~~~~~~~
+Views, slack and power
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` writes the level's views under
-``build/handoff/compact_eco/`` with the file names of Hand-off views and
-reads them back. Take all of them together: a GDS of release 1.3 with the
-netlist of release 1.2 fails LVS at the used flop's D, and the other way
-round.
+``build/handoff/compact_eco/`` with the file names and contents of Hand-off
+views, and reads them back. Take them together, not mixed with the
+derivative's, since the netlists and layouts differ.
 
-================================ ==========================================
-View                             Against the derivative's (release 1.2)
-================================ ==========================================
-Abstract (LEF)                   the same, byte for byte (``make
-                                 handoff_compact_eco`` compares them)
-GDS                              metal and vias of 24 nets differ
-Netlist                          9 spare cells connected; the spare flop
-                                 among them is renamed ``u_parse_tables/``
-                                 ``control_miss_tunnel$_DFFE_PP_``
-SPEF                             written again from the ECO layout
-Timing models (SS, TT, FF)       written again from the ECO layout
-Constraints (func, shift)        the same clocks, budgets and exceptions;
-                                 the port delays refer to another register
-                                 at ``core_clk``'s mean arrival
-================================ ==========================================
+===== ====== ================= =================
+Mode  Corner Setup WNS (r21)   Hold WNS (r21)
+===== ====== ================= =================
+func  SS     +87.5 ps          +18.2 ps
+func  TT     +221.3 ps         +9.9 ps
+func  FF     +287.7 ps         +2.9 ps
+shift SS     +756.7 ps         +18.2 ps
+shift TT     +816.2 ps         +9.9 ps
+shift FF     +846.4 ps         +2.9 ps
+===== ====== ================= =================
 
-The constraints take the reference of the port budgets from the layout: the
-``core_clk`` register whose arrival is nearest the mean. In the ECO layout
-that is ``u_walker/u_level1/out_window[311]`` instead of the derivative's
-``u_walker/u_level2/out_window[259]``, so 2,444 lines of each constraint
-file name another pin with the same delays. The read-back of the release
-run (run r20) finds 64,846 cells and 1,311 ports in the netlist, an
-abstract of 222.966 by 179.010 um, and 594 drivers without parasitics, none
-with a load (602 in the derivative: eight of the used spare gates now drive
-loads). The layout tool's timing of the views gives setup and hold of
-+92.6 / +18.5 ps (func, SS), +250.0 / +8.9 ps (TT) and +308.2 / +2.3 ps
-(FF), and +760.8 / +18.5, +817.4 / +8.9 and +845.6 / +2.3 ps in shift; these
-are not sign-off figures.
-
-Slack and power
-~~~~~~~~~~~~~~~
-
-===== ====== ================= ================= ================= =================
-Mode  Corner Setup WNS (r19)   Hold WNS (r19)    Setup, derivative Hold, derivative
-                                                 (r17)             (r17)
-===== ====== ================= ================= ================= =================
-func  SS     +99.5 ps          +18.4 ps          +99.5 ps          +18.4 ps
-func  TT     +249.2 ps         +9.1 ps           +248.3 ps         +9.1 ps
-func  FF     +305.5 ps         +2.4 ps           +305.7 ps         +2.4 ps
-shift SS     +763.0 ps         +18.4 ps          +763.0 ps         +18.4 ps
-shift TT     +818.7 ps         +9.1 ps           +818.7 ps         +9.1 ps
-shift FF     +846.8 ps         +2.4 ps           +846.8 ps         +2.4 ps
-===== ====== ================= ================= ================= =================
-
-TNS is 0 in every mode and corner. The ECO stage's own timing
-(the layout tool's, not sign-off) gives each new path's worst slack by the
-changed net that it crosses; the least are +155.1 ps of setup at SS, into
-``CTRL``'s read word, and +19.3 ps of hold at FF, from the used flop's QN
-into the scan input of the next flop in its chain. Both lie above the
-level's worst slack, so the worst hold at FF, +2.4 ps at ``reg_addr[9]``,
-is the derivative's own path. The port budgets
-and the clock arrivals of the derivative's section hold unchanged.
-
-The workload's power at TT is 86.79 mW, as the derivative's 86.79 mW to
-within 0.01 mW, with 8.9 mW of clock and 66.7 mW in the macros (estimates,
-as in Typical-only SRAM views). The change adds 467 um of wire to the
-derivative's 889,320 um. The release run (run r20) measured the same static
-drop as the derivative's: 0.91% (6.4 mV) on VDD and 0.86% (6.0 mV) on VSS,
-both worst at ``u_delay_buffer/u_flags``, so the chip's share of the 3% is
-unchanged. Its sign-off slack equals run r19's in every mode and corner.
-
-Spares left for a further fix
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The change used nine spare cells of two groups; the spare census of the
-ECO layout counts the rest.
-
-=========== ============================================ ====================================
-Group       Used                                         Left in the group
-=========== ============================================ ====================================
-49 (38.7,   flop (now the register), NOR2, inverter,     NAND2, AOI22, buffer
-157.4)      OAI22, XOR2, AO22
-39 (116.6,  AOI22, inverter, NAND2                       NOR2, OAI22, XOR2, AO22, buffer,
-115.7)                                                   flop
-=========== ============================================ ====================================
-
-The places are the centres of the connections that each group serves. Left
-over the whole die: 459 spare cells in 52 groups, 51 each of NAND2, NOR2,
-AOI22, OAI22, XOR2, AO22 and scan flops, 50 inverters and 52 buffers, with
-their 104 tie cells. A further fix follows Spare cells of the derivative's
-section, and its sign-off configuration takes this level's final layout as
-the start of ``[frozen]``.
+TNS is 0 in every mode and corner. The worst hold path at FF ends at
+``u_regs/core_address[15]`` from ``reg_addr[15]``, so keep the chip's hold
+margin at the ports as Port budgets says. The worst output path at SS is
+``cls_tvalid``, from the core reset synchronizer through the gate that holds
+it low in a reset, with +187.4 ps. The workload's power at TT is 86.6 mW
+(estimate, as in Typical-only SRAM views).

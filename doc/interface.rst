@@ -194,9 +194,10 @@ Both bits of ``CTRL`` are cleared by a core reset and kept through a
 register reset. A write of ``CTRL`` writes both bits and a read returns both,
 so write the value of ``PARSE_EN`` that you want to keep when you change
 ``MISS_TUNNEL``, and the other way round. ``MISS_TUNNEL`` changes no counter.
-It exists from release 1.3 on. The databases of releases 1.0 to 1.2 (release
-1.0's block and its kit-update ECO, the 1.2 GHz grade and the compact
-derivative) read ``CTRL[1]`` as 0 and ignore a write to it.
+It exists from release 1.3 on, in the compact derivative's level with
+``MISS_TUNNEL`` alone. The other databases (release 1.0's block and its
+kit-update ECO, the 1.2 GHz grade and the compact derivative) read
+``CTRL[1]`` as 0 and ignore a write to it.
 
 The counters count up by one, wrap at 2\ :sup:`32` and clear on a core reset.
 A core reset clears every ``PROFILE`` word and the ``VALID`` bit of every

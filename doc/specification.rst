@@ -1073,8 +1073,8 @@ You build the derivative with ``make compact_gds``, which runs the flow with
 rows, the denser upper grid, the clock tree's buffers and the spare cells,
 and builds in ``build/compact``. ``make`` without ``GRADE`` still builds
 release 1.0. The derivative closes in its own flow, so its layout is the
-final stage's. Release 1.3's metal-only change is an ECO stage on that
-layout (see Metal-only change on the compact derivative).
+final stage's. The level with ``MISS_TUNNEL`` is built the same way with
+``GRADE=compact_eco`` (see MISS_TUNNEL on the compact derivative).
 
 Outline
 ~~~~~~~
@@ -1250,21 +1250,21 @@ its wires are shorter. Its hold buffers all come from the flow. The bench's
 figures are those of release 1.0: a latency of 25 cycles and 1,000 beats
 per 1,000 cycles, also after each stall.
 
-Metal-only change on the compact derivative
--------------------------------------------
+MISS_TUNNEL on the compact derivative
+-------------------------------------
 
-Release 1.3 changes the function of the compact derivative in metal alone.
-A new bit ``CTRL[1]`` ``MISS_TUNNEL`` lets a packet that was looked up and
-not terminated leave with the tunnel type of its key in ``cls_tuser``
-``TUNNEL``. The classifier can then tell a tunnelled packet with an unknown
-VNI from a packet without a tunnel, and need not parse the outer headers
-again. A packet that was not looked up keeps ``TUNNEL`` 0, the bytes and
-the counters are as before, and with the bit clear the block behaves exactly
-as release 1.2. The bit is written and read with ``PARSE_EN``, cleared by a
-core reset and kept through a register reset. The interface description
-gives the bit in Register map, its effect on ``cls_tuser`` in Classifier
-stream (east), and the order of a ``CTRL`` write against packets in Where
-requests meet. The databases of releases 1.0 to 1.2 read the bit as 0.
+From release 1.3 on, the compact derivative has a further level with one
+function more. A new bit ``CTRL[1]`` ``MISS_TUNNEL`` lets a packet that was
+looked up and not terminated leave with the tunnel type of its key in
+``cls_tuser`` ``TUNNEL``. The classifier can then tell a tunnelled packet
+with an unknown VNI from a packet without a tunnel, and need not parse the
+outer headers again. A packet that was not looked up keeps ``TUNNEL`` 0, the
+bytes and the counters are as before, and with the bit clear the level
+behaves exactly as the derivative. The bit is written and read with
+``PARSE_EN``, cleared by a core reset and kept through a register reset. The
+interface description gives the bit in Register map, its effect on
+``cls_tuser`` in Classifier stream (east), and the order of a ``CTRL`` write
+against packets in Where requests meet. The other levels read the bit as 0.
 
 In the RTL the lookup forms the decision's tunnel type from the compare
 stage's registers. It is the key's tunnel type when the packet is
@@ -1273,56 +1273,17 @@ otherwise. Each packet therefore takes the bit in the cycle in which its
 decision forms. The parse tables hold the bit beside ``PARSE_EN``, with the
 same write, read and reset, and one wire carries it to the lookup.
 
+The change to the RTL, the reference model and the testbench is a patch in
+``eco/`` that the build applies to copies in ``build/compact_eco/src`` when
+it runs with ``GRADE=compact_eco``, so that the other levels build without
+the bit.
+
 The level is ``psaltery_tte_compact_eco``. It keeps the derivative's top
 module, ports and port prefixes, clocks (``core_clk`` at 941 ps and
-``reg_clk``), modes, ``HEADER_BYTES`` = 80 and the updated kit. It also keeps
-the derivative's outline, pins, macros, cells and places, so that every base
-layer is as in release 1.2 and only metal and vias change. An ECO
-stage on the derivative's final routed database finds the nets and the
-spare cells of Spare cells by query, rewires spare gates and one spare flop
-from the nearest groups, and routes only the changed nets. The flop keeps
-its clock from the tree and its place in its strip's scan chain, and only
-its D and QN connections change. An input that a rewire frees is tied again.
-No cell is added, moved, resized or removed, fill and taps included, and
-only spare ``BUFx4`` and spare gates may repair slew, setup or hold.
-
-The ECO stage (``eco/miss_tunnel.tcl``) maps the change onto nine spare
-cells of the two groups nearest to the logic that they join. Group 49, beside
-the parse tables, holds the register: a NOR2 forms the write data bit with
-the core reset as its controlling input, an inverter turns it, and an OAI22
-takes it or the held bit with the load terms of ``PARSE_EN``'s own register,
-so that the flop holds the bit itself. The group's XOR2, with one input tied
-high, gives the bit from the flop's QN, and its AO22 adds the ``CTRL`` select
-and the bit to bit 1 of the read word. Group 39, in the channel east of bank
-1, forms the select: an AOI22 (one input on its tie) gives NOT (terminated OR
-(looked up AND ``MISS_TUNNEL``)), its inverter the select itself, and its
-NAND2 the packet register's bypass term. The queue's and the packet
-register's tunnel type gates take these in place of the terminated terms.
-The flop takes the name of the register that it now is, beside
-``PARSE_EN``'s, so that an equivalence proof pairs it by name. Names are not
-part of the base layers.
-
-The DRC deck checks a sample of the die's 10 um windows, drawn with a weight
-on signal wires, so a window over a macro is seldom drawn. The changed nets
-are therefore routed off the macros where a choice exists, and further DRC
-draws with other seeds run until every window that holds a changed wire or
-via has been checked by a passing run, or until 30 draws have run (design
-review, M1).
-
-The released RTL, reference model and testbench stay as they are. The
-change to each is a patch in ``eco/`` that the build applies to copies in
-``build/compact_eco/src`` when it runs with ``GRADE=compact_eco``, so that
-releases 1.0 to 1.2 rebuild unchanged. The patched RTL is synthesized on the
-updated kit only as the reference for equivalence, and the level's netlist
-is proved equal to it.
-
-The level is held to the derivative's limits: a die of at most 40,000 um²,
+``reg_clk``), modes, ``HEADER_BYTES`` = 80, the updated kit, outline, pins
+and pin order, macro places, power grid and spare cells, and is laid out by
+the derivative's flow from the patched RTL, so its cells and wires are its
+own. It is held to the derivative's limits: a die of at most 40,000 um²,
 setup and hold in both modes at SS, TT and FF with 5% OCV, a static drop of
 at most 3% on each rail, SLVT at most 25% of the cells, no banned instance,
-one beat per cycle and a latency of at most 27 cycles. The derivative's hold
-slack at FF is only +2.4 ps (run r17), so the new paths are checked for hold
-by name. The change can use only the cells that the spare groups hold, and
-no cell may be added to close timing. If three different, well-founded
-choices of spare groups and gate mapping cannot close it in metal alone, the
-best routed ECO is released with the miss pending, and the README says that
-it is not signed off.
+one beat per cycle and a latency of at most 27 cycles.
