@@ -2,6 +2,7 @@
 # Clock gate copy merge
 
 import argparse
+import itertools
 import re
 import sys
 
@@ -10,6 +11,7 @@ GATE_INPUTS = ("CLK", "ENA", "SE")
 COPY_NAME = re.compile(r"^(.*)_cluster(\d+)$")
 FUNCTION = re.compile(r"^([A-Z]+\d*)(x\d|xp\d)\w*_ASAP7_75t_(L|SL|R)$")
 SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d$")
+AND_OR = re.compile(r"^(AND|OR|NAND|NOR)[2-5]$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\s+|.", re.S)
 
 
@@ -118,13 +120,38 @@ def function(cell):
     return match.group(1) if match else None
 
 
-# Decide whether two traced nets carry the same signal: the same net, or the outputs of two cells of one
+# Write an AND, NAND, OR or NOR output as an AND of input signals and whether the traced net inverts it, by
+# De Morgan's rule, so that a gate that timing repair has remapped to the other form still compares
+def and_form(signal, drivers, buffers, inverters):
+    key, inverted = signal
+    driver = drivers.get(key)
+    if driver is None:
+        return None
+    match = AND_OR.match(function(driver.cell) or "")
+    if not match:
+        return None
+    inputs = [source(net_key(net), buffers, inverters) for pin, net in sorted(driver.pins.items()) if pin != "Y"]
+    if match.group(1) in ("OR", "NOR"):
+        inputs = [(input_key, not input_inverted) for input_key, input_inverted in inputs]
+    return inverted != (match.group(1) in ("NAND", "OR")), inputs
+
+
+# Decide whether two traced nets carry the same signal: the same net, the outputs of two cells of one
 # function whose inputs carry the same signals pin by pin (in any order for a symmetric function), as where
-# timing repair has cloned a gate to share out its load
+# timing repair has cloned a gate to share out its load, or two AND or OR forms of one function
 def same_signal(first, second, drivers, buffers, inverters, depth=3):
     if first == second:
         return True
-    if first[1] != second[1] or depth == 0:
+    if depth == 0:
+        return False
+    first_form = and_form(first, drivers, buffers, inverters)
+    second_form = and_form(second, drivers, buffers, inverters)
+    if first_form and second_form and first_form[0] == second_form[0] and len(first_form[1]) == len(second_form[1]):
+        if any(all(same_signal(left, right, drivers, buffers, inverters, depth - 1)
+                   for left, right in zip(first_form[1], order))
+               for order in itertools.permutations(second_form[1])):
+            return True
+    if first[1] != second[1]:
         return False
     first_driver = drivers.get(first[0])
     second_driver = drivers.get(second[0])

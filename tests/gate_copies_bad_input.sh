@@ -102,4 +102,49 @@ expect_refusal clone_function "error: pin ENA of u_gate/u_icg_cluster1 is enable
 sed 's/(.A(enable_b),/(.A(scan_en),/' "$work/clone.v" > "$work/clone_input.v"
 expect_refusal clone_input "error: pin ENA of u_gate/u_icg_cluster1 is enable_clone"
 
-echo "PASS: the clock gate copy merge refuses all four broken netlists"
+# Merge a small netlist whose copy takes its enable from the gate's AND remapped to an OR of complements, as
+# timing repair may write it, then refuse it with one complement left out
+cat > "$work/remap.v" <<'EOF'
+module gate_copies_remap (clk, enable_a, enable_b, scan_en, gated_clk, copy_clk);
+  input clk;
+  input enable_a;
+  input enable_b;
+  input scan_en;
+  output gated_clk;
+  output copy_clk;
+  wire enable;
+  wire enable_a_inverted;
+  wire enable_b_inverted;
+  wire disable;
+  wire enable_remap;
+
+  AND2x2_ASAP7_75t_L enable_gate (.A(enable_a),
+    .B(enable_b),
+    .Y(enable));
+  INVx2_ASAP7_75t_L enable_a_inverter (.A(enable_a),
+    .Y(enable_a_inverted));
+  INVx2_ASAP7_75t_L enable_b_inverter (.A(enable_b),
+    .Y(enable_b_inverted));
+  OR2x2_ASAP7_75t_L disable_gate (.A(enable_b_inverted),
+    .B(enable_a_inverted),
+    .Y(disable));
+  INVx4_ASAP7_75t_L remap_inverter (.A(disable),
+    .Y(enable_remap));
+  ICGx4_ASAP7_75t_SL \u_gate/u_icg  (.CLK(clk),
+    .ENA(enable),
+    .GCLK(gated_clk),
+    .SE(scan_en));
+  ICGx4_ASAP7_75t_SL \u_gate/u_icg_cluster1  (.CLK(clk),
+    .ENA(enable_remap),
+    .GCLK(copy_clk),
+    .SE(scan_en));
+endmodule
+EOF
+if ! run_merge remap; then
+    echo "FAIL: the merge does not pass a copy whose enable is the gate's AND remapped to an OR"
+    exit 1
+fi
+sed 's/INVx2_ASAP7_75t_L enable_b_inverter/BUFx2_ASAP7_75t_L enable_b_inverter/' "$work/remap.v" > "$work/remap_polarity.v"
+expect_refusal remap_polarity "error: pin ENA of u_gate/u_icg_cluster1 is the complement of disable"
+
+echo "PASS: the clock gate copy merge refuses all five broken netlists"
