@@ -71,6 +71,32 @@ foreach inst [$block getInsts] {
 # 5 ps at the fast corner for the sign-off extraction.
 repair_timing -setup -setup_margin 0
 set hold_buffers [repair_hold 0]
+
+# Buffer each port that repair has left on a logic gate
+# Repair can remap a gate behind an input buffer so that the gate takes the port itself, and every port must
+# meet a buffer, an inverter or a register.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB|INV|CKINV|SDF|DFF|ICG|fakeram)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / [$block getDbUnitsPerMicron]}] \
+        [expr {double([$box yMin] + [$box yMax]) / 2 / [$block getDbUnitsPerMicron]}]]
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location $location \
+            -buffer_name port_input_buffer -net_name port_input
+    } else {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports [$bterm getName]] -location $location \
+            -buffer_name port_output_buffer -net_name port_output
+    }
+    puts "Port [$bterm getName]: buffer inserted"
+}
 detailed_placement
 filler_placement $fill_cells
 global_connect
