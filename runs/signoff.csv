@@ -18,7 +18,7 @@ psaltery_tte,wire_length_um,898193
 psaltery_tte_compact,bench_accepted_beats_per_kcycle,1000
 psaltery_tte_compact,bench_first_beat_latency_cycles,25
 psaltery_tte_compact,bench_recovery_worst_beats_per_kcycle,1000
-psaltery_tte_compact,cell_area_um2,13081.2
+psaltery_tte_compact,cell_area_um2,13081.3
 psaltery_tte_compact,core_area_um2,38854.1
 psaltery_tte_compact,die_area_um2,39913.1
 psaltery_tte_compact,excepted_endpoints,340
@@ -30,7 +30,7 @@ psaltery_tte_compact,power_mw,87.8219
 psaltery_tte_compact,setup_slack_ns,0.090305
 psaltery_tte_compact,synth_cells,53528
 psaltery_tte_compact,timed_endpoints,92481
-psaltery_tte_compact,wire_length_um,883535
+psaltery_tte_compact,wire_length_um,883536
 psaltery_tte_compact_eco,bench_accepted_beats_per_kcycle,1000
 psaltery_tte_compact_eco,bench_first_beat_latency_cycles,25
 psaltery_tte_compact_eco,bench_recovery_worst_beats_per_kcycle,1000

@@ -66,6 +66,16 @@ changes were committed in the order 84cfdb0, ed3e960, 4a16b5a, 9d6c13d and
 layout. The routed DEF and netlist of each level are in
 ``digests.sha256`` of this folder, which ``make signoff`` compares.
 
+The compact derivative's final stage was run again at commit 6fa1864, after
+the release run r22 found its ``cls_tready`` port on a logic gate (sign-off
+check ``electrical``, ``port_buffers``): the clock tree stage's timing
+repair had remapped the gate behind the port's input buffer into an OR2 on
+the port. The final stage now buffers such a port. The other four levels'
+final stages ran again on that commit too and gave their layouts byte for
+byte (``sha256sum -c``), and the derivative's layout gained the one buffer
+``port_input_buffer11958``. ``digests.sha256`` holds the derivative's new
+digests, and its figures were recorded again (below).
+
 Record runs
 -----------
 
@@ -75,7 +85,11 @@ lock,design,bench,size,placement,routing,power,parasitics,corners,slack,sdc,cons
 the frozen block, the level with ``MISS_TUNNEL`` and the grade at ``-j 4``
 from 03:44, the ECO and the derivative at ``-j 3`` from 03:45, all five
 side by side. Each ended ``SIGNOFF PARTIAL`` with its 13 checks passed and
-16 figures written.
+16 figures written. The derivative's figures were recorded again on its
+mended layout, with the same checks and ``electrical``, at ``-j 8`` from
+06:18 to 06:38 (14 passed, ``port_buffers`` 0 ports on logic); its func
+setup at TT and FF moved from +246.7 and +298.1 ps to +234.4 and +284.6 ps,
+and it has 64,602 cells, the other figures as before.
 
 ========================== ======== ======== =======
 Level                      Started  Ended    Threads
@@ -100,6 +114,7 @@ Figure                       Frozen        ECO           1.2 GHz grade Compact  
 ============================ ============= ============= ============= ============= =============
 Setup, func, SS, r21         +44.0         +16.8         +72.6         +90.3         +87.5
 Setup, func, SS, r20         +87.2         +22.0         +64.5         +99.5         +99.5
+Setup, func, TT, r21         +223.4        +229.2        +167.4        +234.4        +221.3
 Hold, func, FF, r21          +4.3          +2.8          +5.5          +4.6          +2.9
 Hold, func, FF, r20          +4.3          +2.9          +5.1          +2.4          +2.4
 Hold, func, SS, r21          +12.5         +13.8         +22.6         +21.0         +18.2
@@ -107,7 +122,7 @@ Hold, func, SS, r20          +19.0         +20.4         +19.6         +18.4    
 Setup, shift, SS, r21        +736.4        +735.0        +619.4        +772.1        +756.7
 Power at TT, r21 (mW)        86.4          86.9          97.6          87.8          86.6
 Power at TT, r20 (mW)        87.9          88.5          98.3          86.8          86.8
-Cells after routing, r21     63,893        64,149        64,819        64,601        64,507
+Cells after routing, r21     63,893        64,149        64,819        64,602        64,507
 Cells after routing, r20     63,288        63,468        64,059        64,837        64,837
 ============================ ============= ============= ============= ============= =============
 
