@@ -7,10 +7,11 @@ instances, one per port, each between its port's MAC and the inner-header
 classifier. Every port, pin and supply described here belongs to one
 instance, and the chip connects each instance on its own.
 
-Figures come from the sign-off run of the frozen block (run r07) unless a
-table names another run. Pin positions are given for the block in its own
-orientation, in um from the lower-left corner of the die. The function of
-every port is in the interface description.
+Figures describe the layouts of release 1.4 and come from its release run
+(run r22), which rebuilt the layouts of run r21 byte for byte, unless a
+table or sentence names another run. Pin positions are given for the block
+in its own orientation, in um from the lower-left corner of the die. The
+function of every port is in the interface description.
 
 Frozen and ECO databases
 ------------------------
@@ -20,31 +21,35 @@ original kit. The ECO database is the frozen one after the kit update,
 which bans the smallest inverters, NAND2 and NOR2 cells, the x2 buffers and
 the SLVT XOR, XNOR and full adders, and raises wire capacitance by 10% on M1
 to M3 and 6% on M4 to M7. The ECO database replaces the frozen one once it
-is signed off, which run r09 did. A third database, the 1.2 GHz grade,
-takes the same place at a faster clock (see Speed grade 1.2 GHz). A fourth,
-the compact derivative, needs a smaller place of its own (see Compact
-derivative). Sections before those two give release 1.0's figures.
+is signed off, which the release run r22 did. A third database, the 1.2 GHz
+grade, takes the same place at a faster clock (see Speed grade 1.2 GHz). A
+fourth, the compact derivative, needs a smaller place of its own (see
+Compact derivative), and a fifth adds the ``MISS_TUNNEL`` bit to it (see
+Compact derivative with MISS_TUNNEL). Sections before those give the
+figures of the frozen and ECO databases.
 
 The ECO keeps the outline, the macros and every pin. In the routed ECO
-layout of run r09 the pin section is identical to the frozen layout's,
-shape for shape, and so are the die and the nine macro placements. Its
-scan chains have the same lengths.
+layout the pin section is identical to the frozen layout's, shape for
+shape, and so are the die and the nine macro placements. Its scan chains
+have the same lengths and polarities.
 
 =================================== ===================== =======================
-Figure                              Frozen (r07)          ECO (r09)
+Figure                              Frozen (r22)          ECO (r22)
 =================================== ===================== =======================
-Setup WNS, functional mode, SS      +87.2 ps              +22.0 ps
-Hold WNS, functional mode, FF       +4.3 ps               +2.9 ps
-Setup WNS, shift mode, SS           +733.6 ps             +753.2 ps
-Hold WNS, shift mode, FF            +4.3 ps               +2.9 ps
-Power at TT, workload (estimate)    87.9 mW               88.5 mW
-Static IR drop, VDD                 9.74 mV (1.39%)       9.75 mV (1.39%)
-Static IR drop, VSS                 8.34 mV (1.19%)       8.34 mV (1.19%)
+Setup WNS, functional mode, SS      +44.0 ps              +16.8 ps
+Hold WNS, functional mode, FF       +4.3 ps               +2.8 ps
+Setup WNS, shift mode, SS           +736.4 ps             +735.0 ps
+Hold WNS, shift mode, FF            +4.3 ps               +2.8 ps
+Power at TT, workload (estimate)    86.4 mW               86.9 mW
+Static IR drop, VDD                 9.72 mV (1.39%)       9.73 mV (1.39%)
+Static IR drop, VSS                 8.33 mV (1.19%)       8.34 mV (1.19%)
 Sign-off verdict                    SIGNOFF PASS          SIGNOFF PASS
 =================================== ===================== =======================
 
-The ECO figures are those of run r09 on the updated kit. The ECO took 65 ps
-of setup slack at SS, mostly by moving the walker's SLVT carry cells to LVT.
+The ECO database is timed and analysed on the updated kit. The ECO swapped
+10,017 banned instances for allowed ones and gave up 27.2 ps of setup slack
+at SS. The worst setup path of each database runs through a 32-bit counter
+of the register crossing (``u_reg_cdc``).
 
 Outline and macros
 ------------------
@@ -168,14 +173,14 @@ sign-off analysis does, so a strap has 48.6 ohm from end to end.
 ======================================== ============== ==============
 Feed points along each strap             VDD            VSS
 ======================================== ============== ==============
-At its two ends only                     69.3 mV (9.9%) 63.6 mV (9.1%)
-Every 43.2 um                            3.4 mV (0.49%) 3.2 mV (0.45%)
-Every 21.6 um                            0.9 mV (0.12%) 0.8 mV (0.11%)
+At its two ends only                     68.1 mV (9.7%) 62.5 mV (8.9%)
+Every 43.2 um                            3.4 mV (0.48%) 3.1 mV (0.44%)
+Every 21.6 um                            0.8 mV (0.12%) 0.8 mV (0.11%)
 ======================================== ============== ==============
 
 Cross the straps with the chip's straps at a pitch of 21.6 um or less. The
-block draws 87.9 mW at TT on the workload (an estimate, see below), which is
-125.6 mA at 0.7 V for each instance and 251 mA for the two.
+block draws 86.4 mW at TT on the workload (an estimate, see below), which is
+123.4 mA at 0.7 V for each instance and 247 mA for the two.
 
 Static IR drop
 --------------
@@ -186,11 +191,11 @@ workload. The drop in the chip's grid, from its bumps down to these straps,
 adds to the block's own, so the two levels share one limit.
 
 ====== ================ =============================================== ==============
-Rail   Drop (run r07)   Worst point                                     Drop (ECO)
+Rail   Drop (r22)       Worst point                                     Drop, ECO (r22)
 ====== ================ =============================================== ==============
-VDD    9.74 mV (1.39%)  ``u_delay_buffer/u_data1`` (64x256) at          9.75 mV (1.39%)
+VDD    9.72 mV (1.39%)  ``u_delay_buffer/u_data1`` (64x256) at          9.73 mV (1.39%)
                         (227.8, 171.7)
-VSS    8.34 mV (1.19%)  ``u_delay_buffer/u_flags`` (64x21) at           8.34 mV (1.19%)
+VSS    8.33 mV (1.19%)  ``u_delay_buffer/u_flags`` (64x21) at           8.34 mV (1.19%)
                         (160.6, 98.1)
 ====== ================ =============================================== ==============
 
@@ -210,28 +215,29 @@ bound it.
 
 ============ ====== =============== ============== ===========================
 Clock        Pin    Period          Uncertainty    Mean arrival at registers,
-                                    (setup, hold)  SS / TT / FF (run r07)
+                                    (setup, hold)  SS / TT / FF (run r22)
 ============ ====== =============== ============== ===========================
-``core_clk`` south  941 ps, and     28 ps, 8 ps    256.5 / 197.2 / 165.4 ps
+``core_clk`` south  941 ps, and     28 ps, 8 ps    225.7 / 173.9 / 146.4 ps
                     10 ns in shift
-``reg_clk``  north  10 ns           28 ps, 8 ps    75.7 / 55.6 / 45.4 ps
+``reg_clk``  north  10 ns           28 ps, 8 ps    70.6 / 51.7 / 41.9 ps
 ============ ====== =============== ============== ===========================
 
 The mean arrivals are the block's insertion delays, from its clock pins to
-its registers. In the ECO database (run r09) they are 259.7 / 199.7 /
-167.7 ps for ``core_clk`` and 77.1 / 56.6 / 46.0 ps for ``reg_clk``. Balance the chip's
-registers that face the block's ports against them, since the port budgets
-below count from these arrivals.
+its registers. In the ECO database (run r22) they are 227.3 / 174.9 /
+147.1 ps for ``core_clk`` and 71.7 / 52.4 / 42.4 ps for ``reg_clk``.
+Balance the chip's registers that face the block's ports against them,
+since the port budgets below count from these arrivals.
 
-Inside the block the skew between ``core_clk`` registers is 35.1 ps at SS,
-and the registers on port paths lie within 10.5 ps of the mean.
-Clock slew at the register pins is at most 24.7 ps at TT. The narrowest
-pulse width check leaves 412 ps at SS with a duty cycle of 50%. The jitter
+Inside the frozen block the skew between ``core_clk`` registers is 30.1 ps
+at SS by the clock check of ``make final_checks``, and the registers on
+port paths lie within 13.7 ps of the mean (ECO: 34.0 ps and 13.9 ps). Clock slew at the register pins is at most
+25.9 ps at TT (ECO: 27.1 ps). The narrowest pulse width check leaves
+409.7 ps at SS (ECO: 409.5 ps) with a duty cycle of 50%. The jitter
 of each clock must stay within its uncertainty in the table.
 
 Drive each clock pin at least as strongly as the ``BUFx4_ASAP7_75t_R`` that
 the block was signed off with. The block's own worst hold slack between two
-of its registers is +4.5 ps at FF (walker level 0), which leaves little for
+of its registers is +4.8 ps at FF (walker level 0), which leaves little for
 a slower clock edge at the pin.
 
 Resets
@@ -243,9 +249,10 @@ any clock domain or from none. A reset takes effect two edges of its clock
 after the pin falls, and ends two edges after it rises. No handshake on the
 ports of its domain completes from the third edge after the pin falls, and a
 register access is served if ``reg_req`` is high at the third ``reg_clk``
-edge after ``reg_rst_n`` rises. The block bounds the
-wire from each reset pin to its first synchronizer stages to one
-``core_clk`` period, which run r07 meets with at least 872 ps to spare.
+edge after ``reg_rst_n`` rises. The block bounds the wire from each reset
+pin to its first synchronizer stages to one ``core_clk`` period. The frozen
+and ECO layouts of run r21, timed as the table of Port budgets, meet it
+with at least 885 ps to spare at SS.
 
 ============== ===== ===================================== =========================================
 Reset          Pin   Synchronized into                     Hold low at least
@@ -298,24 +305,30 @@ binds nothing.
 Every output of the block leaves from a register, and every input ends at
 a register or a clock-gate enable. ``mac_tready``, ``cls_tvalid`` and
 ``reg_ack`` pass one gate after their register, which holds each low while
-the reset of its domain acts. The table gives the slack that the block
-keeps beyond its share in the functional mode. In the shift mode every port
-but the resets keeps at least 5,469 ps of setup slack at SS, and its hold
-slack is the same as in the functional mode.
+the reset of its domain acts. The table gives the slack that the frozen
+block keeps beyond its share in the functional mode, timed one port at a
+time on run r21's layout and parasitics with the sign-off command's
+constraints and corners. In the shift mode every port but the resets keeps
+at least 5,419 ps of setup slack at SS, and its hold slack is the same as
+in the functional mode.
 
 ============================ ============= ======================= ============= =====================
-Ports (run r07)              Setup at SS   Worst port              Hold at FF    Worst port
+Ports, frozen (r21 layout)   Setup at SS   Worst port              Hold at FF    Worst port
 ============================ ============= ======================= ============= =====================
-MAC inputs                   +165.0 ps     ``mac_tvalid``          +9.8 ps       ``mac_tdata[29]``
-``mac_tready``               +235.1 ps                             +121.0 ps
-Classifier outputs           +340.0 ps     ``cls_tdata[0]``        +35.0 ps      ``cls_tkeep[14]``
-``cls_tready``               +180.7 ps                             +22.6 ps
-Register inputs              +4,469.1 ps   ``reg_addr[8]``         +4.3 ps       ``reg_wdata[31]``
-Register outputs             +4,842.6 ps   ``reg_rdata[0]``        +43.2 ps      ``reg_rdata[22]``
-Scan inputs 0 to 14          +268.3 ps     ``scan_in[2]``          +7.9 ps       ``scan_in[3]``
-Scan outputs 0 to 14         +257.8 ps     ``scan_out[13]``        +57.1 ps      ``scan_out[5]``
-Scan chain 15                +5,712.2 ps   ``scan_out[15]``        +48.5 ps      ``scan_in[15]``
+MAC inputs                   +91.1 ps      ``mac_tvalid``          +7.3 ps       ``mac_tdata[422]``
+``mac_tready``               +166.6 ps                             +145.5 ps
+Classifier outputs           +168.5 ps     ``cls_tvalid``          +37.4 ps      ``cls_tkeep[34]``
+``cls_tready``               +156.6 ps                             +13.3 ps
+Register inputs              +4,419.6 ps   ``reg_addr[13]``        +4.3 ps       ``reg_wdata[19]``
+Register outputs             +4,810.5 ps   ``reg_ack``             +43.4 ps      ``reg_rdata[21]``
+Scan inputs 0 to 14          +316.3 ps     ``scan_in[1]``          +10.4 ps      ``scan_in[2]``
+Scan outputs 0 to 14         +293.8 ps     ``scan_out[14]``        +54.9 ps      ``scan_out[1]``
+Scan chain 15                +5,692.8 ps   ``scan_out[15]``        +40.1 ps      ``scan_in[15]``
 ============================ ============= ======================= ============= =====================
+
+In the ECO database, timed the same way, the least setup slack of a group
+is at most 14.5 ps below the table's (scan outputs 0 to 14, +279.3 ps), and
+the least hold slack at a port is +2.8 ps, at ``reg_wdata[19]``.
 
 The hold slack of the inputs is small, so keep to the minimum of 0. Data
 launched by a chip register that is clocked at the block's mean arrival
@@ -365,10 +378,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each database, under
-``build/handoff/frozen/``, ``build/handoff/eco/`` and, for the grade,
-``build/handoff/fast/``. The ECO's views come
-from the updated copy of the kit, so its parasitics carry the raised wire
-capacitance.
+``build/handoff/frozen/`` and ``build/handoff/eco/``, and for the other
+three under ``build/handoff/fast/``, ``compact/`` and ``compact_eco/``. The
+ECO's views come from the updated copy of the kit, so its parasitics carry
+the raised wire capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -425,18 +438,20 @@ with timing at 0.7 V and 25 C only. Every corner reads that one view.
 Sign-off derates the macros' cell delays by 10%, early and late, where
 every other cell gets 5%, and widens their setup and hold times by 10%. Figures that rest on these views are estimates.
 
-- Paths into and out of the macros are estimates at every corner. In run r07
-  the worst setup slack into a macro pin is +277.9 ps at SS and the worst
-  hold slack +11.9 ps at FF, into the write data of
-  ``u_delay_buffer/u_data2``. Each macro input needs 50 ps of hold, 55 ps
-  with the derate.
+- Paths into and out of the macros are estimates at every corner. In the
+  frozen block (run r22) the worst setup slack into a macro pin is
+  +282.2 ps at SS, into the chip enable of ``u_delay_buffer/u_data3``, and
+  the worst hold slack +14.1 ps at FF, into the address of
+  ``u_lookup/u_bank0_key``. In the ECO database they are +296.1 ps and
+  +9.3 ps, the hold into the write data of ``u_delay_buffer/u_data0``. Each
+  macro input needs 50 ps of hold, 55 ps with the derate.
 - The port timing does not rest on them. No port path passes through a
   macro. Only ``scan_en`` reaches the macros, at their chip enables, and it
   is constant in each mode. The timing models' arcs hold no macro delay.
 - Power and IR drop are estimates. Each macro draws its Liberty power, about
   2.86 mW at 1.0625 GHz and 0.13 mW of leakage, plus the
-  specified 6.0, 3.5, 5.0 or 0.5 mW. The macros make 66.7 mW of the 87.9 mW,
-  and the worst point of each rail lies at a macro.
+  specified 6.0, 3.5, 5.0 or 0.5 mW. The macros make 66.7 mW of the
+  frozen block's 86.4 mW, and the worst point of each rail lies at a macro.
 - The GDS holds no layout for the macros, so the block's DRC and LVS treat
   them as black boxes with their LEF pins. The chip's GDS merge must supply
   them or keep them the same way.
@@ -444,17 +459,21 @@ every other cell gets 5%, and widens their setup and hold times by 10%. Figures 
 What was run
 ------------
 
-The frozen block passed a whole sign-off run (run r07) in both modes at SS,
-TT and FF, on the layout whose views are handed off. Its DRC deck ran on
-100 of the die's 500 windows. The ECO database passed its whole sign-off run
-on the updated kit (run r09), with the same DRC sampling. Release 1.0
-(run r10) rebuilt both databases from a clean checkout and passed both
-sign-off runs at the release bars with the same figures. The views of both
-were written and read back by ``make handoff``, which times both modes at
-each corner on them. The views have not been timed in a chip. The figures
-on this page come from the sign-off reports of runs r07 and r09, the routed
-layouts of both, and a trace of the scan chains through both routed
-netlists.
+Release 1.4's release run (run r22) rebuilt the five databases from a clean
+checkout with ``make signoff``, byte for byte as the layouts of run r21,
+and ran the whole sign-off of each at the release bars. The frozen block
+and the ECO database each passed it (SIGNOFF PASS) in both modes at SS, TT
+and FF, the ECO on the updated kit. Their DRC deck ran on 100 of the die's
+500 windows. The 1.2 GHz grade and the derivative with ``MISS_TUNNEL``
+passed too. The compact derivative failed one check and is not signed off
+(see its section Sign-off). The same run wrote the views of every database and read them
+back with ``make handoff``, which times both modes at each corner on them.
+The views have not been timed in a chip. The figures on this page come from
+the sign-off reports of run r22, the record runs of run r21 where a table
+says so, the project's checks in run r22, the routed layouts, and a trace
+of the scan chains through the routed netlists. The port slack and the
+reset wire figures were timed on run r21's layouts and parasitics with the
+sign-off constraints.
 
 Speed grade 1.2 GHz
 -------------------
@@ -465,10 +484,12 @@ The 1.2 GHz grade (level ``psaltery_tte_fast``) is the same block with
 same top module, ``psaltery_tte``, and the same ports, clocks and modes. It
 is built on the updated kit from synthesis on, so no step uses a banned cell.
 ``make fast_gds`` runs the flow and then the ECO stages on the flow's final
-database. Those stages moved the clock tap of ``u_lookup/u_bank0_key`` to
-the root net of the tree, which brings that macro's clock from 51.6 to
-39.1 ps ahead of its registers. The grade's figures come from its sign-off
-run (run r13) on the layout of commit be91177.
+database. Those stages swap no cell, since the grade holds none that the
+update bans. They resize the clock buffers of ``u_delay_buffer/u_data1``,
+``u_delay_buffer/u_flags`` and ``u_lookup/u_bank1_rest``, which the final
+stage left 31.7 to 32.4 ps ahead of their registers, outside the stages'
+window of 33 to 47 ps, and move no clock tap. The grade's figures come from
+run r22 unless a sentence names another run.
 
 =============================== =============================== ===================================
 Kept from release 1.0           Section                         Held by
@@ -491,61 +512,69 @@ chains 0 to 14 stays at 40% of the period, which is now 333.2 ps instead of
 uncertainties are unchanged.
 
 ============ ====== =========================== ===========================
-Clock        Period Mean arrival, SS / TT / FF  Release 1.0 ECO (run r09)
+Clock        Period Mean arrival, SS / TT / FF  ECO database,
+                    (run r22)                   SS / TT / FF (run r22)
 ============ ====== =========================== ===========================
-``core_clk`` 833 ps 222.4 / 171.5 / 145.1 ps    259.7 / 199.7 / 167.7 ps
-``reg_clk``  10 ns  76.7 / 58.4 / 48.7 ps       77.1 / 56.6 / 46.0 ps
+``core_clk`` 833 ps 224.9 / 173.1 / 145.8 ps    227.3 / 174.9 / 147.1 ps
+``reg_clk``  10 ns  88.7 / 66.4 / 55.1 ps       71.7 / 52.4 / 42.4 ps
 ============ ====== =========================== ===========================
 
-The grade's ``core_clk`` tree is shorter, and it arrives 37.3 ps earlier at
-SS than release 1.0's ECO database. The port budgets count from these
-arrivals, so balance the chip's registers that face the ports against the
-grade's own figures when it replaces release 1.0. At SS the insertion
-delay runs from 204.9 to 235.3 ps, the skew is 30.4 ps, and the port
-registers lie within 9.6 ps of the mean (sign-off allows 41.7 ps, 5% of
-833 ps). The macro clocks lead their registers by 34.6 to 44.8 ps.
+The grade's ``core_clk`` arrives 2.4 ps earlier at SS than the ECO
+database's, and its ``reg_clk`` 17.0 ps later. The port budgets count
+from these arrivals, so balance the chip's registers that face the ports
+against the grade's own figures when it replaces release 1.0. At SS the
+insertion delay runs from 212.5 to 237.5 ps and the skew is 25.0 ps
+(``make fast_checks`` in run r22), and the port registers lie within
+10.3 ps of the mean (sign-off allows 41.65 ps, 5% of 833 ps). The macro
+clocks lead their registers by 35.0 to 46.4 ps.
 
 ===== ====== ========= ========= ================ ===============
 Mode  Corner Setup WNS Hold WNS  Setup, read-back Hold, read-back
 ===== ====== ========= ========= ================ ===============
-func  SS     +64.5 ps  +19.6 ps  +52.5 ps         +22.1 ps
-func  TT     +180.2 ps +11.5 ps  +179.3 ps        +12.1 ps
-func  FF     +216.0 ps +5.1 ps   +216.5 ps        +5.4 ps
-shift SS     +631.2 ps +19.6 ps  +632.3 ps        +22.1 ps
-shift TT     +691.6 ps +11.5 ps  +692.2 ps        +12.1 ps
-shift FF     +727.5 ps +5.1 ps   +728.4 ps        +5.4 ps
+func  SS     +72.6 ps  +22.6 ps  +63.7 ps         +22.8 ps
+func  TT     +167.4 ps +12.6 ps  +166.1 ps        +12.7 ps
+func  FF     +216.8 ps +5.5 ps   +216.2 ps        +5.7 ps
+shift SS     +619.4 ps +22.6 ps  +611.5 ps        +22.8 ps
+shift TT     +685.1 ps +12.6 ps  +680.0 ps        +12.7 ps
+shift FF     +720.6 ps +5.5 ps   +717.5 ps        +5.7 ps
 ===== ====== ========= ========= ================ ===============
 
-TNS is 0 in every mode and corner. The read-back columns are the layout
-tool's timing of the handed-off views, not sign-off figures. The port slack
-table of Port budgets belongs to release 1.0 and was not measured for the
-grade. Every port path of the grade lies within the worst figures above,
-and its worst output path at SS in the functional mode is ``mac_tready``,
-with +192.3 ps (release 1.0: +235.1 ps). The advice on hold in Clocks and
-Port budgets applies to the grade unchanged.
+TNS is 0 in every mode and corner. The sign-off columns come from run r22.
+The read-back columns are the layout tool's timing of the views that run
+r22 wrote, not sign-off figures.
+
+Timed as the table of Port budgets, on run r21's layout, the grade's worst
+setup path from an input at SS starts at ``cls_tready`` (+72.6 ps), and it
+is also the grade's worst path overall. Its worst output path is
+``mac_tready`` (+158.9 ps), from the core reset synchronizer through the
+gate that holds it low in a reset. Its least hold slack at a port is
++5.4 ps at FF, at ``reg_wdata[28]``, and the reset wires keep at least
+787 ps of their 833 ps bound. The advice on hold in Clocks and Port budgets
+applies to the grade unchanged.
 
 ================================== =================== ===================
-Figure, TT, workload               Release 1.0 ECO     1.2 GHz grade
+Figure, TT, workload (run r22)     ECO database        1.2 GHz grade
 ================================== =================== ===================
-Power (estimate)                   88.5 mW             98.3 mW
-Current, one and two instances     126.4 mA, 253 mA    140.4 mA, 281 mA
-Block's drop, VDD                  9.75 mV (1.39%)     14.4 mV (2.05%)
-Block's drop, VSS                  8.34 mV (1.19%)     11.3 mV (1.61%)
-Left for the chip's grid, VDD      11.3 mV (1.61%)     6.6 mV (0.95%)
-Left for the chip's grid, VSS      12.7 mV (1.81%)     9.7 mV (1.39%)
+Power (estimate)                   86.9 mW             97.6 mW
+Current, one and two instances     124.2 mA, 248 mA    139.4 mA, 279 mA
+Block's drop, VDD                  9.73 mV (1.39%)     11.0 mV (1.57%)
+Block's drop, VSS                  8.34 mV (1.19%)     9.94 mV (1.42%)
+Left for the chip's grid, VDD      11.3 mV (1.61%)     10.0 mV (1.43%)
+Left for the chip's grid, VSS      12.7 mV (1.81%)     11.1 mV (1.58%)
 ================================== =================== ===================
 
-The grade's power includes 11.1 mW of clock and 75.6 mW in the macros. The
+The grade's power includes 10.3 mW of clock and 75.6 mW in the macros. The
 macro powers for IR rise with the clock to 6.8, 4.0, 5.7 and 0.6 mW per
 instance, and the Liberty power of each macro to 3.23 mW, so the power and
 drop are estimates as in Typical-only SRAM views. The chip's own drop grows
 with the block's current, so the resistance of its grid from the bumps to
-the block's straps must fall from about 89 to 47 mΩ on VDD and from 100 to
-69 mΩ on VSS. Fed every 21.6 um, each strap adds about 1.0 mV on VDD and
+the block's straps must fall from about 91 to 72 mΩ on VDD and from 102 to
+79 mΩ on VSS. Fed every 21.6 um, each strap adds about 1.0 mV on VDD and
 0.9 mV on VSS at the grade's current, and that comes out of the chip's
-share. Both rails drop most at ``clkbuf_1_0_0_core_clk`` near the middle of
-the die (119.3, 84.2), not at the delay buffer's macros, so give the straps
-there your densest feed.
+share. VDD drops most at ``u_delay_buffer/u_data1`` (227.8, 171.7), as in
+the ECO database, and VSS at the repair buffer ``rebuffer8513`` near the
+middle of the die (119.9, 85.1), so give the straps at both places your
+densest feed.
 
 ``make handoff`` also writes the grade's views under
 ``build/handoff/fast/``, with the file names and contents of Hand-off views,
@@ -558,13 +587,13 @@ take the period from the environment variable ``CORE_PERIOD``, which the
 make rules set to 833. If you read ``constraints/func.sdc`` yourself, set
 ``CORE_PERIOD=833``, or you get 941 ps.
 
-Run r13 passed the grade's whole sign-off on the updated kit, with the
-same DRC sampling as release 1.0. The project's checks passed on the same
-layout: 64,059 cells with no banned instance, 50.3% utilization, 7.03%
-SLVT, the clock targets, the scan shift through all 16 chains, the
-equivalence proof and the four-state start-up. The testbench measured a
-latency of 25 cycles and 1,000 beats per 1,000 cycles. The grade's views
-have not been timed in a chip.
+Run r22 passed the grade's whole sign-off on the updated kit (SIGNOFF
+PASS), with the same DRC sampling as the frozen block. The project's checks
+passed on the same layout (``make fast_checks``): 64,819 cells with no
+banned instance, 50.21% utilization, 7.72% SLVT, the clock targets, the
+scan shift through all 16 chains, the equivalence proof and the four-state
+start-up. The testbench measured a latency of 25 cycles and 1,000 beats per
+1,000 cycles. The grade's views have not been timed in a chip.
 
 Compact derivative
 ------------------
@@ -575,8 +604,7 @@ places two instances. It has the same top module, ``psaltery_tte``, and the
 same ports, clocks, modes and port budgets as release 1.0, and it is built
 on the updated kit from synthesis on. ``make compact_gds`` builds it in
 ``build/compact``, and it closes in its own flow, so no ECO stage follows.
-Its figures come from its sign-off run (run r17) on the layout of commit
-10d2edc.
+Its figures come from run r22 unless a sentence names another run.
 
 =============================== ======================================= ==================================
 Kept from release 1.0           Section                                 Held by
@@ -639,59 +667,64 @@ Clocks and timing
 ~~~~~~~~~~~~~~~~~
 
 ============ ====== ===================================== ===========================
-Clock        Period Mean arrival at the port registers,   Release 1.0 ECO (run r09),
-                    SS / TT / FF                          SS / TT / FF
+Clock        Period Mean arrival at registers,            ECO database (run r22),
+                    SS / TT / FF (run r22)                SS / TT / FF
 ============ ====== ===================================== ===========================
-``core_clk`` 941 ps 226.6 / 174.4 / 146.8 ps              259.7 / 199.7 / 167.7 ps
-``reg_clk``  10 ns  64.1 / 47.5 / 39.1 ps                 77.1 / 56.6 / 46.0 ps
+``core_clk`` 941 ps 221.4 / 171.0 / 144.9 ps              227.3 / 174.9 / 147.1 ps
+``reg_clk``  10 ns  69.1 / 51.2 / 42.3 ps                 71.7 / 52.4 / 42.4 ps
 ============ ====== ===================================== ===========================
 
-The derivative's tree is shorter than release 1.0's, so its ``core_clk``
-arrives about 33 ps earlier at SS. The port budgets count from these
-arrivals, so balance the chip's registers that face the ports against the
-derivative's own figures. At SS the insertion delay runs from 211.9 to
-240.6 ps, the skew is 28.7 ps, and the port registers lie within 13.1 ps
-of the mean (sign-off allows 47.05 ps, 5% of 941 ps). The macro clocks lead
-their registers by 33.0 to 47.7 ps.
+The derivative's ``core_clk`` arrives 5.9 ps earlier at SS than the ECO
+database's. The port budgets count from these arrivals, so balance the
+chip's registers that face the ports against the derivative's own figures.
+At SS the insertion delay runs from 204.8 to 242.4 ps and the skew is
+37.5 ps (``make compact_checks`` in run r22), and the port registers lie
+within 14.5 ps of the mean (sign-off allows 47.05 ps, 5% of 941 ps).
+The macro clocks lead their registers by 33.9 to 43.7 ps.
 
 ===== ====== ========= ========= ================ ===============
 Mode  Corner Setup WNS Hold WNS  Setup, read-back Hold, read-back
 ===== ====== ========= ========= ================ ===============
-func  SS     +99.5 ps  +18.4 ps  +92.6 ps         +18.5 ps
-func  TT     +248.3 ps +9.1 ps   +248.5 ps        +8.9 ps
-func  FF     +305.7 ps +2.4 ps   +307.0 ps        +2.3 ps
-shift SS     +763.0 ps +18.4 ps  +760.8 ps        +18.5 ps
-shift TT     +818.7 ps +9.1 ps   +817.4 ps        +8.9 ps
-shift FF     +846.8 ps +2.4 ps   +845.6 ps        +2.3 ps
+func  SS     +90.3 ps  +21.0 ps  +82.6 ps         +21.5 ps
+func  TT     +246.7 ps +11.2 ps  +244.1 ps        +11.2 ps
+func  FF     +298.1 ps +4.6 ps   +291.9 ps        +4.5 ps
+shift SS     +772.1 ps +21.0 ps  +770.2 ps        +21.5 ps
+shift TT     +824.0 ps +11.2 ps  +822.3 ps        +11.2 ps
+shift FF     +852.7 ps +4.6 ps   +851.9 ps        +4.5 ps
 ===== ====== ========= ========= ================ ===============
 
-TNS is 0 in every mode and corner. The read-back columns are the layout
-tool's timing of the handed-off views. Hold at FF has 2.4 ps, less than
-release 1.0's 2.9 ps, so keep the chip's hold margin at the ports as
-Port budgets says.
+TNS is 0 in every mode and corner. The sign-off columns come from run r22,
+and the read-back columns are the layout tool's timing of the views that
+run r22 wrote. The worst hold path at FF lies between two registers of
+walker level 4. Timed as the table of Port budgets, on run r21's layout,
+the ports keep at least +5.0 ps of hold at FF (``reg_wdata[9]``), and the
+worst setup paths at SS are +125.6 ps from ``mac_tvalid`` and +187.5 ps to
+``mac_tready``. Keep the chip's hold margin at the ports as Port budgets
+says.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 ================================== =================== ===================
-Figure, TT, workload               Release 1.0 ECO     Derivative (r17)
+Figure, TT, workload (run r22)     ECO database        Derivative
 ================================== =================== ===================
-Power (estimate)                   88.5 mW             86.8 mW
-Clock network                      10.9 mW             8.9 mW
-Current, one and two instances     126.4 mA, 253 mA    124.0 mA, 248 mA
-Power density over the die         1.83 W/mm²          2.17 W/mm²
-Block's drop, VDD                  9.75 mV (1.39%)     6.37 mV (0.91%)
-Block's drop, VSS                  8.34 mV (1.19%)     5.99 mV (0.86%)
-Left for the chip's grid, VDD      11.3 mV (1.61%)     14.6 mV (2.09%)
+Power (estimate)                   86.9 mW             87.8 mW
+Clock network                      9.2 mW              9.9 mW
+Current, one and two instances     124.2 mA, 248 mA    125.5 mA, 251 mA
+Power density over the die         1.80 W/mm²          2.20 W/mm²
+Block's drop, VDD                  9.73 mV (1.39%)     6.41 mV (0.92%)
+Block's drop, VSS                  8.34 mV (1.19%)     6.02 mV (0.86%)
+Left for the chip's grid, VDD      11.3 mV (1.61%)     14.6 mV (2.08%)
 Left for the chip's grid, VSS      12.7 mV (1.81%)     15.0 mV (2.14%)
 ================================== =================== ===================
 
-The same power on 17% less area is 19% more power density. The derivative's
-grid has M7 and M8 straps at 10.8 um for each net instead of 21.6 um, so
-the block's own drop falls below release 1.0's and the chip's grid keeps a
-larger share of the 3%. The M9 supply pins stay at 21.6 um, so the chip
-joins them as before. The power includes 66.7 mW in the macros, an
-estimate as in Typical-only SRAM views.
+About the same power on 17% less area is 22% more power density. The
+derivative's grid has M7 and M8 straps at 10.8 um for each net instead of
+21.6 um, so the block's own drop falls below the ECO database's and the
+chip's grid keeps a larger share of the 3%. Both rails drop most at the
+64x21, ``u_delay_buffer/u_flags`` (137.9, 89.1). The M9 supply pins stay
+at 21.6 um, so the chip joins them as before. The power includes 66.7 mW
+in the macros, an estimate as in Typical-only SRAM views.
 
 Spare cells
 ~~~~~~~~~~~
@@ -705,11 +738,10 @@ of ``nand``, ``nor``, ``inv``, ``aoi``, ``oai``, ``xor``, ``mux``, ``buf``,
 give each one's place. Every gate input is tied to its group's TIEHI or
 TIELO cell, and every gate output is open. The spare flop is placed as an
 SDFHx2, but the flop is not ``dont_touch``, and the flow's sizing left 47 of
-the 52 at SDFHx1, 4 at SDFHx2 and 1 at SDFHx4 in the final layout (run r17's
-netlist, rebuilt byte for byte in runs r18 and r19). It is
-clocked by ``core_clk`` from the tree, with D on the group's TIELO, its scan
-enable on ``scan_en`` and its scan input and output in the chain of its
-strip.
+the 52 at SDFHx1 and 5 at SDFHx2 in the final layout (run r21's netlist,
+rebuilt byte for byte in run r22). It is clocked by ``core_clk`` from the
+tree, with D on the group's TIELO, its scan enable on ``scan_en`` and its
+scan input and output in the chain of its strip.
 
 A metal-only fix uses them by changing wires and vias alone:
 
@@ -732,12 +764,29 @@ Views
 
 ``make handoff`` also writes the derivative's views under
 ``build/handoff/compact/``, with the file names and contents of Hand-off
-views, and reads them back: 64,846 cells and 1,311 ports in the netlist, and
-an abstract of 222.966 by 179.010 um. Each timing model is written in a
-session with its own corner alone loaded, from the functional constraints
-without ``set_driving_cell``. The read-back finds 602 drivers without
-parasitics, none with a load. They are outputs left open, 416 of them the
-spare gates' outputs.
+views, and reads them back. In run r22 it read 64,610 cells and 1,311 ports
+in the netlist, and an abstract of 222.966 by 179.010 um. Each timing model
+is written in a session with its own corner alone loaded, from the
+functional constraints without ``set_driving_cell``. The read-back finds
+599 drivers without parasitics, none with a load. They are outputs left
+open, 416 of them the spare gates' outputs.
+
+Sign-off
+~~~~~~~~
+
+The derivative of release 1.4 is not signed off. In run r22 it passed 29 of
+its 30 sign-off checks, among them timing, IR drop, DRC on 83 of the die's
+414 windows, LVS, equivalence, coverage and mutants, and failed the
+electrical check. ``cls_tready`` meets logic with no buffer between: its
+pin drives an OR2 (``remap9201``) directly, so the port has no buffer next
+to its pin. The timing above holds with the ``BUFx4_ASAP7_75t_R`` driver of
+Signal pins. The project's checks (``make compact_checks``) passed on the
+layout but for two parts: the equivalence proof and the bad-input test of
+the merge of clock gate copies that precedes it. The merge refuses 81
+copies of the realigner's shift and skid gates, whose enables are the
+complement of another net than their gate's, so neither part reached its
+own test. The sign-off command's own equivalence check of the same netlist
+passed.
 
 Compact derivative with MISS_TUNNEL
 -----------------------------------
@@ -779,22 +828,52 @@ Views, slack and power
 ``make handoff`` writes the level's views under
 ``build/handoff/compact_eco/`` with the file names and contents of Hand-off
 views, and reads them back. Take them together, not mixed with the
-derivative's, since the netlists and layouts differ.
+derivative's, since the netlists and layouts differ. In run r22 the
+read-back found 64,516 cells and 1,311 ports in the netlist and an abstract
+of 222.966 by 179.010 um, the same file byte for byte as the derivative's
+abstract. It finds 594 drivers without parasitics, none with a load, 416 of
+them the spare gates' outputs.
 
-===== ====== ================= =================
-Mode  Corner Setup WNS (r21)   Hold WNS (r21)
-===== ====== ================= =================
-func  SS     +87.5 ps          +18.2 ps
-func  TT     +221.3 ps         +9.9 ps
-func  FF     +287.7 ps         +2.9 ps
-shift SS     +756.7 ps         +18.2 ps
-shift TT     +816.2 ps         +9.9 ps
-shift FF     +846.4 ps         +2.9 ps
-===== ====== ================= =================
+===== ====== ========= ========= ================ ===============
+Mode  Corner Setup WNS Hold WNS  Setup, read-back Hold, read-back
+===== ====== ========= ========= ================ ===============
+func  SS     +87.5 ps  +18.2 ps  +77.6 ps         +18.7 ps
+func  TT     +221.3 ps +9.9 ps   +220.7 ps        +10.3 ps
+func  FF     +287.7 ps +2.9 ps   +286.3 ps        +3.2 ps
+shift SS     +756.7 ps +18.2 ps  +751.7 ps        +18.7 ps
+shift TT     +816.2 ps +9.9 ps   +812.5 ps        +10.3 ps
+shift FF     +846.4 ps +2.9 ps   +844.6 ps        +3.2 ps
+===== ====== ========= ========= ================ ===============
 
 TNS is 0 in every mode and corner. The worst hold path at FF ends at
 ``u_regs/core_address[15]`` from ``reg_addr[15]``, so keep the chip's hold
 margin at the ports as Port budgets says. The worst output path at SS is
 ``cls_tvalid``, from the core reset synchronizer through the gate that holds
-it low in a reset, with +187.4 ps. The workload's power at TT is 86.6 mW
-(estimate, as in Typical-only SRAM views).
+it low in a reset, with +187.4 ps. The sign-off columns come from run r22,
+and the read-back columns are the layout tool's timing of the views that
+run r22 wrote.
+
+================================== =================== ===================
+Figure, TT, workload (run r22)     Derivative          With MISS_TUNNEL
+================================== =================== ===================
+Power (estimate)                   87.8 mW             86.6 mW
+Current, one and two instances     125.5 mA, 251 mA    123.7 mA, 247 mA
+Block's drop, VDD                  6.41 mV (0.92%)     8.94 mV (1.28%)
+Block's drop, VSS                  6.02 mV (0.86%)     6.24 mV (0.89%)
+Left for the chip's grid, VDD      14.6 mV (2.08%)     12.1 mV (1.72%)
+Left for the chip's grid, VSS      15.0 mV (2.14%)     14.8 mV (2.11%)
+================================== =================== ===================
+
+The power is an estimate, as in Typical-only SRAM views. VDD drops most at
+the clock buffer ``macro_clock_tap8041`` (96.3, 91.3) and VSS at
+``clkbuf_1_0_0_core_clk`` (96.0, 91.5), beside the termination banks,
+and not at the 64x21 as in the derivative. Give the straps there your
+densest feed.
+
+Run r22 signed the level off (SIGNOFF PASS) on the updated kit, with the
+same DRC sampling as the derivative, and its project checks passed (``make
+compact_eco_checks``): no banned instance among 64,507 cells, 4.86% SLVT,
+the macros where the derivative's table has them, the clock targets, the
+scan shift through all 16 chains, the equivalence proof against the patched
+RTL, the four-state start-up and the mutants of the ``MISS_TUNNEL``
+change. The level's views have not been timed in a chip.

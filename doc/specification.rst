@@ -686,11 +686,11 @@ and M7 straight to the M6 straps over its M5 straps, and down through ten M5
 to M6 via arrays of each net.
 
 The sign-off run measures the drop with the power of the workload, and its
-figures replace the estimate. Run r07 gives these, with the macros at 66.7 mW
-as analysed.
+figures replace the estimate. For the frozen block the release run r22 gives
+these, with the macros at 66.7 mW as analysed.
 
 ====== ================ ===============================================
-Rail   Drop (run r07)   Worst point
+Rail   Drop (run r22)   Worst point
 ====== ================ ===============================================
 VDD    9.7 mV (1.39%)   ``u_delay_buffer/u_data1`` (64x256)
 VSS    8.3 mV (1.19%)   ``u_delay_buffer/u_flags`` (64x21)
@@ -987,11 +987,12 @@ Sign-off adds each macro's Liberty power at the grade's clock (1.345 pJ per
 edge is 3.23 mW at 1.2 GHz). The grade's design description
 (``design_fast.json``) gives ``core_clk`` 0.833 ns as period and target, so
 the bench's sustained workload, and with it the activity for power and IR,
-runs at 1.2 GHz (design review, S4). In the grade's sign-off run (r13) the
-block takes 98.3 mW at TT, 11.1 mW of it in the clock network, and the
-static drop is 2.05% (14.4 mV) on VDD and 1.61% (11.3 mV) on VSS, against
-3%, both worst at the root clock buffer. Release 1.0's ECO database took
-88.5 mW and dropped 1.39% and 1.19% (run r09).
+runs at 1.2 GHz (design review, S4). In run r22, the release run of
+release 1.4, the grade takes 97.6 mW at TT, 10.3 mW of it in the clock
+network, and the static drop is 1.57% (11.0 mV) on VDD, worst at a delay
+buffer macro, and 1.42% (9.9 mV) on VSS, worst at a repair buffer near the
+middle of the die, against 3%. The ECO database takes 86.9 mW and drops
+1.39% and 1.19% in the same run.
 
 Cycle budget and RTL
 ~~~~~~~~~~~~~~~~~~~~
@@ -1042,10 +1043,14 @@ that sign-off allows. SLVT may take at most 25% of the cells.
 
 The grade's final database goes through the stages of Kit update once more
 (``make fast_gds``). On it they swap no cell, since the grade holds none
-that the update bans, and their repair moves the clock tap of a macro that
-the final stage's sizing leaves outside its window: without BUFx2, the
-lookup's bank 0 key macro stayed 51.6 ps ahead, and its new tap gives
-39.1 ps (run r13).
+that the update bans, and their repair brings a macro clock that the final
+stage's sizing leaves outside the window back into it, by resizing the
+macro's two clock buffers or by moving its tap. In run r13 it moved the tap
+of the lookup's bank 0 key macro from 51.6 to 39.1 ps ahead, because
+without BUFx2 the sizing had no pair that came close enough. On release
+1.4's layout (run r21) it resizes the buffers of three macros that lay 31.7
+to 32.4 ps ahead, outside the stages' window of 33 to 47 ps, and moves no
+tap.
 
 Release 1.0's gate copies (run r07) cost 7.1 mW of clock power and saved
 about 4,200 hold buffers against run r05. At 1.2 GHz that clock power rises
@@ -1180,7 +1185,7 @@ Cell            Inputs Use in a fix
 =============== ====== =====================================================
 
 That is 11 cells a group and 572 cells in all, 0.9% of the derivative's
-64,837 cells (run r17). The kit has no MUX2, and AOI22 and OAI22 stop at x1, so the group
+64,601 cells (run r21). The kit has no MUX2, and AOI22 and OAI22 stop at x1, so the group
 uses the AO22 with its inverter as the multiplexer. BUFx2 is banned by the
 update, so the buffer is a BUFx4. Gate outputs are left open. Each spare
 flop is clocked by ``core_clk`` from the tree, holds its D low and sits in
@@ -1188,9 +1193,9 @@ the scan chain of its strip, so timing sees no unclocked register and the
 scan check no flop off a chain. A fix uses a flop by rewiring only its D
 and QN, since the kit's scan flop has no Q. The instances are named ``spare_<group>_<cell>``, and sizing and
 repair leave the gates and ties alone (``dont_touch``). The flops are not
-held so, and the derivative's final layout has 47 of them at ``SDFHx1``, 4
-at ``SDFHx2`` and 1 at ``SDFHx4`` (run r17); any of them serves as a
-register. The cell census counts them apart.
+held so, and the derivative's final layout has 47 of them at ``SDFHx1``
+and 5 at ``SDFHx2`` (run r21), as has the level with ``MISS_TUNNEL``. Any
+of them serves as a register. The cell census counts them apart.
 
 Power grid
 ~~~~~~~~~~
@@ -1203,9 +1208,9 @@ delay buffer macros. The derivative halves the pitch of the M7 and M8
 straps, to 10.8 um for each net, which gives every M6 strap a feed every
 10.8 um. M7 straps then take about 10% of the M7 tracks. The other layers
 and the macro grids are those of Power grid, and the supply pins are still
-the M9 straps at 21.6 um. With it the block drops 0.91% (6.4 mV) on VDD and
-0.86% (6.0 mV) on VSS (run r17), below release 1.0's figures, so the chip's
-grid keeps 2.09% and 2.14% of the shared 3%. The locked limit stays 3% on
+the M9 straps at 21.6 um. With it the block drops 0.92% (6.4 mV) on VDD and
+0.86% (6.0 mV) on VSS (run r22), below the ECO database's figures, so the
+chip's grid keeps 2.08% and 2.14% of the shared 3%. The locked limit stays 3% on
 each rail.
 
 Clock
@@ -1223,32 +1228,36 @@ pairs.
 Results
 ~~~~~~~
 
-The derivative passed its whole sign-off in run r17 (layout of 10d2edc),
-29 checks, on the updated kit in both modes at SS, TT and FF.
+Run r22, the release run of release 1.4, gives these figures on the updated
+kit in both modes at SS, TT and FF. The derivative passed 29 of its 30
+sign-off checks there and failed the electrical check, because its
+``cls_tready`` pin drives an OR2 with no buffer between (integration notes,
+Compact derivative), so it is not signed off.
 
 =================================== ======================= =======================
-Figure                              Derivative (r17)        Release 1.0 ECO (r09)
+Figure (run r22)                    Derivative              ECO database
 =================================== ======================= =======================
 Die area                            39,913 um²              48,295 um²
-Setup WNS, func, SS / TT / FF       +99.5 / +248.3 /        +22.0 / +255.8 /
-                                    +305.7 ps               +302.1 ps
-Hold WNS, SS / TT / FF              +18.4 / +9.1 / +2.4 ps  +20.4 / +9.6 / +2.9 ps
-Power at TT, workload (estimate)    86.8 mW                 88.5 mW
-Clock power at TT                   8.9 mW                  10.9 mW
-Static drop, VDD / VSS              0.91% / 0.86%           1.39% / 1.19%
-Cells                               64,837                  63,468
-SLVT share                          5.43%                   6.9%
-Skew, insertion at SS               28.7 ps, 211.9 to       37.3 ps, up to
-                                    240.6 ps                282.1 ps
-Macro clocks ahead                  33.0 to 47.7 ps         32.4 to 41.2 ps
-Hold buffers                        2,806                   2,532 + 180
+Setup WNS, func, SS / TT / FF       +90.3 / +246.7 /        +16.8 / +229.2 /
+                                    +298.1 ps               +286.5 ps
+Hold WNS, SS / TT / FF              +21.0 / +11.2 / +4.6 ps +13.8 / +9.3 / +2.8 ps
+Power at TT, workload (estimate)    87.8 mW                 86.9 mW
+Clock power at TT                   9.9 mW                  9.2 mW
+Static drop, VDD / VSS              0.92% / 0.86%           1.39% / 1.19%
+Cells                               64,601                  64,149
+SLVT share                          6.54%                   4.68%
+Skew, insertion at SS               37.5 ps, 204.8 to       34.0 ps, 211.0 to
+                                    242.4 ps                245.0 ps
+Macro clocks ahead                  33.9 to 43.7 ps         33.6 to 44.5 ps
+Hold buffers                        2,332                   3,028 + 256
 =================================== ======================= =======================
 
-The derivative's setup slack at SS is 77 ps more than the ECO database's,
+The derivative's setup slack at SS is 73.5 ps more than the ECO database's,
 because it is synthesized and placed on the updated kit from the start and
-its wires are shorter. Its hold buffers all come from the flow. The bench's
-figures are those of release 1.0: a latency of 25 cycles and 1,000 beats
-per 1,000 cycles, also after each stall.
+its wires are shorter. Its hold buffers all come from the flow. The ECO
+database has 3,028 from the frozen block's flow and 256 from its own repair
+stage. The bench's figures are those of the ECO database: a latency of 25
+cycles and 1,000 beats per 1,000 cycles, also after each stall.
 
 MISS_TUNNEL on the compact derivative
 -------------------------------------
