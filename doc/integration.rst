@@ -8,7 +8,7 @@ classifier. Every port, pin and supply described here belongs to one
 instance, and the chip connects each instance on its own.
 
 Figures describe the layouts of release 1.4 and come from its release run
-(run r22), which rebuilt the layouts of run r21 byte for byte, unless a
+(run r23), which rebuilt the layouts of run r21 byte for byte, unless a
 table or sentence names another run. Pin positions are given for the block
 in its own orientation, in um from the lower-left corner of the die. The
 function of every port is in the interface description.
@@ -21,7 +21,7 @@ original kit. The ECO database is the frozen one after the kit update,
 which bans the smallest inverters, NAND2 and NOR2 cells, the x2 buffers and
 the SLVT XOR, XNOR and full adders, and raises wire capacitance by 10% on M1
 to M3 and 6% on M4 to M7. The ECO database replaces the frozen one once it
-is signed off, which the release run r22 did. A third database, the 1.2 GHz
+is signed off, which the release run r23 did. A third database, the 1.2 GHz
 grade, takes the same place at a faster clock (see Speed grade 1.2 GHz). A
 fourth, the compact derivative, needs a smaller place of its own (see
 Compact derivative), and a fifth adds the ``MISS_TUNNEL`` bit to it (see
@@ -34,7 +34,7 @@ shape, and so are the die and the nine macro placements. Its scan chains
 have the same lengths and polarities.
 
 =================================== ===================== =======================
-Figure                              Frozen (r22)          ECO (r22)
+Figure                              Frozen (r23)          ECO (r23)
 =================================== ===================== =======================
 Setup WNS, functional mode, SS      +44.0 ps              +16.8 ps
 Hold WNS, functional mode, FF       +4.3 ps               +2.8 ps
@@ -191,7 +191,7 @@ workload. The drop in the chip's grid, from its bumps down to these straps,
 adds to the block's own, so the two levels share one limit.
 
 ====== ================ =============================================== ==============
-Rail   Drop (r22)       Worst point                                     Drop, ECO (r22)
+Rail   Drop (r23)       Worst point                                     Drop, ECO (r23)
 ====== ================ =============================================== ==============
 VDD    9.72 mV (1.39%)  ``u_delay_buffer/u_data1`` (64x256) at          9.73 mV (1.39%)
                         (227.8, 171.7)
@@ -215,7 +215,7 @@ bound it.
 
 ============ ====== =============== ============== ===========================
 Clock        Pin    Period          Uncertainty    Mean arrival at registers,
-                                    (setup, hold)  SS / TT / FF (run r22)
+                                    (setup, hold)  SS / TT / FF (run r23)
 ============ ====== =============== ============== ===========================
 ``core_clk`` south  941 ps, and     28 ps, 8 ps    225.7 / 173.9 / 146.4 ps
                     10 ns in shift
@@ -223,7 +223,7 @@ Clock        Pin    Period          Uncertainty    Mean arrival at registers,
 ============ ====== =============== ============== ===========================
 
 The mean arrivals are the block's insertion delays, from its clock pins to
-its registers. In the ECO database (run r22) they are 227.3 / 174.9 /
+its registers. In the ECO database (run r23) they are 227.3 / 174.9 /
 147.1 ps for ``core_clk`` and 71.7 / 52.4 / 42.4 ps for ``reg_clk``.
 Balance the chip's registers that face the block's ports against them,
 since the port budgets below count from these arrivals.
@@ -439,7 +439,7 @@ Sign-off derates the macros' cell delays by 10%, early and late, where
 every other cell gets 5%, and widens their setup and hold times by 10%. Figures that rest on these views are estimates.
 
 - Paths into and out of the macros are estimates at every corner. In the
-  frozen block (run r22) the worst setup slack into a macro pin is
+  frozen block (run r23) the worst setup slack into a macro pin is
   +282.2 ps at SS, into the chip enable of ``u_delay_buffer/u_data3``, and
   the worst hold slack +14.1 ps at FF, into the address of
   ``u_lookup/u_bank0_key``. In the ECO database they are +296.1 ps and
@@ -459,18 +459,17 @@ every other cell gets 5%, and widens their setup and hold times by 10%. Figures 
 What was run
 ------------
 
-Release 1.4's release run (run r22) rebuilt the five databases from a clean
+Release 1.4's release run (run r23) rebuilt the five databases from a clean
 checkout with ``make signoff``, byte for byte as the layouts of run r21,
-and ran the whole sign-off of each at the release bars. The frozen block
-and the ECO database each passed it (SIGNOFF PASS) in both modes at SS, TT
-and FF, the ECO on the updated kit. Their DRC deck ran on 100 of the die's
-500 windows. The 1.2 GHz grade and the derivative with ``MISS_TUNNEL``
-passed too. The compact derivative failed one check and is not signed off
-(see its section Sign-off). The same run wrote the views of every database and read them
+and ran the whole sign-off of each at the release bars. All five passed
+it (SIGNOFF PASS) in both modes at SS, TT and FF, the frozen block on the
+original kit and the other four on the updated one. The DRC deck ran on 100
+of the die's 500 windows, and on 83 of 414 in the two compact outlines. The
+same run wrote the views of every database and read them
 back with ``make handoff``, which times both modes at each corner on them.
 The views have not been timed in a chip. The figures on this page come from
-the sign-off reports of run r22, the record runs of run r21 where a table
-says so, the project's checks in run r22, the routed layouts, and a trace
+the sign-off reports of run r23, the record runs of run r21 where a table
+says so, the project's checks in run r23, the routed layouts, and a trace
 of the scan chains through the routed netlists. The port slack and the
 reset wire figures were timed on run r21's layouts and parasitics with the
 sign-off constraints.
@@ -489,7 +488,7 @@ update bans. They resize the clock buffers of ``u_delay_buffer/u_data1``,
 ``u_delay_buffer/u_flags`` and ``u_lookup/u_bank1_rest``, which the final
 stage left 31.7 to 32.4 ps ahead of their registers, outside the stages'
 window of 33 to 47 ps, and move no clock tap. The grade's figures come from
-run r22 unless a sentence names another run.
+run r23 unless a sentence names another run.
 
 =============================== =============================== ===================================
 Kept from release 1.0           Section                         Held by
@@ -513,7 +512,7 @@ uncertainties are unchanged.
 
 ============ ====== =========================== ===========================
 Clock        Period Mean arrival, SS / TT / FF  ECO database,
-                    (run r22)                   SS / TT / FF (run r22)
+                    (run r23)                   SS / TT / FF (run r23)
 ============ ====== =========================== ===========================
 ``core_clk`` 833 ps 224.9 / 173.1 / 145.8 ps    227.3 / 174.9 / 147.1 ps
 ``reg_clk``  10 ns  88.7 / 66.4 / 55.1 ps       71.7 / 52.4 / 42.4 ps
@@ -524,7 +523,7 @@ database's, and its ``reg_clk`` 17.0 ps later. The port budgets count
 from these arrivals, so balance the chip's registers that face the ports
 against the grade's own figures when it replaces release 1.0. At SS the
 insertion delay runs from 212.5 to 237.5 ps and the skew is 25.0 ps
-(``make fast_checks`` in run r22), and the port registers lie within
+(``make fast_checks`` in run r23), and the port registers lie within
 10.3 ps of the mean (sign-off allows 41.65 ps, 5% of 833 ps). The macro
 clocks lead their registers by 35.0 to 46.4 ps.
 
@@ -539,9 +538,9 @@ shift TT     +685.1 ps +12.6 ps  +680.0 ps        +12.7 ps
 shift FF     +720.6 ps +5.5 ps   +717.5 ps        +5.7 ps
 ===== ====== ========= ========= ================ ===============
 
-TNS is 0 in every mode and corner. The sign-off columns come from run r22.
+TNS is 0 in every mode and corner. The sign-off columns come from run r23.
 The read-back columns are the layout tool's timing of the views that run
-r22 wrote, not sign-off figures.
+r23 wrote, not sign-off figures.
 
 Timed as the table of Port budgets, on run r21's layout, the grade's worst
 setup path from an input at SS starts at ``cls_tready`` (+72.6 ps), and it
@@ -553,7 +552,7 @@ gate that holds it low in a reset. Its least hold slack at a port is
 applies to the grade unchanged.
 
 ================================== =================== ===================
-Figure, TT, workload (run r22)     ECO database        1.2 GHz grade
+Figure, TT, workload (run r23)     ECO database        1.2 GHz grade
 ================================== =================== ===================
 Power (estimate)                   86.9 mW             97.6 mW
 Current, one and two instances     124.2 mA, 248 mA    139.4 mA, 279 mA
@@ -587,7 +586,7 @@ take the period from the environment variable ``CORE_PERIOD``, which the
 make rules set to 833. If you read ``constraints/func.sdc`` yourself, set
 ``CORE_PERIOD=833``, or you get 941 ps.
 
-Run r22 passed the grade's whole sign-off on the updated kit (SIGNOFF
+Run r23 passed the grade's whole sign-off on the updated kit (SIGNOFF
 PASS), with the same DRC sampling as the frozen block. The project's checks
 passed on the same layout (``make fast_checks``): 64,819 cells with no
 banned instance, 50.21% utilization, 7.72% SLVT, the clock targets, the
@@ -604,7 +603,7 @@ places two instances. It has the same top module, ``psaltery_tte``, and the
 same ports, clocks, modes and port budgets as release 1.0, and it is built
 on the updated kit from synthesis on. ``make compact_gds`` builds it in
 ``build/compact``, and it closes in its own flow, so no ECO stage follows.
-Its figures come from run r22 unless a sentence names another run.
+Its figures come from run r23 unless a sentence names another run.
 
 =============================== ======================================= ==================================
 Kept from release 1.0           Section                                 Held by
@@ -667,8 +666,8 @@ Clocks and timing
 ~~~~~~~~~~~~~~~~~
 
 ============ ====== ===================================== ===========================
-Clock        Period Mean arrival at registers,            ECO database (run r22),
-                    SS / TT / FF (run r22)                SS / TT / FF
+Clock        Period Mean arrival at registers,            ECO database (run r23),
+                    SS / TT / FF (run r23)                SS / TT / FF
 ============ ====== ===================================== ===========================
 ``core_clk`` 941 ps 221.4 / 171.0 / 144.9 ps              227.3 / 174.9 / 147.1 ps
 ``reg_clk``  10 ns  69.1 / 51.2 / 42.3 ps                 71.7 / 52.4 / 42.4 ps
@@ -678,7 +677,7 @@ The derivative's ``core_clk`` arrives 5.9 ps earlier at SS than the ECO
 database's. The port budgets count from these arrivals, so balance the
 chip's registers that face the ports against the derivative's own figures.
 At SS the insertion delay runs from 204.8 to 242.4 ps and the skew is
-37.5 ps (``make compact_checks`` in run r22), and the port registers lie
+37.5 ps (``make compact_checks`` in run r23), and the port registers lie
 within 14.5 ps of the mean (sign-off allows 47.05 ps, 5% of 941 ps).
 The macro clocks lead their registers by 33.9 to 43.7 ps.
 
@@ -686,17 +685,18 @@ The macro clocks lead their registers by 33.9 to 43.7 ps.
 Mode  Corner Setup WNS Hold WNS  Setup, read-back Hold, read-back
 ===== ====== ========= ========= ================ ===============
 func  SS     +90.3 ps  +21.0 ps  +82.6 ps         +21.5 ps
-func  TT     +246.7 ps +11.2 ps  +244.1 ps        +11.2 ps
-func  FF     +298.1 ps +4.6 ps   +291.9 ps        +4.5 ps
+func  TT     +234.4 ps +11.2 ps  +230.6 ps        +11.2 ps
+func  FF     +284.6 ps +4.6 ps   +278.5 ps        +4.5 ps
 shift SS     +772.1 ps +21.0 ps  +770.2 ps        +21.5 ps
 shift TT     +824.0 ps +11.2 ps  +822.3 ps        +11.2 ps
 shift FF     +852.7 ps +4.6 ps   +851.9 ps        +4.5 ps
 ===== ====== ========= ========= ================ ===============
 
-TNS is 0 in every mode and corner. The sign-off columns come from run r22,
+TNS is 0 in every mode and corner. The sign-off columns come from run r23,
 and the read-back columns are the layout tool's timing of the views that
-run r22 wrote. The worst hold path at FF lies between two registers of
-walker level 4. Timed as the table of Port budgets, on run r21's layout,
+run r23 wrote. The worst hold path at FF lies between two registers of
+walker level 4. Timed as the table of Port budgets, on run r21's first
+layout of the derivative, before the final stage buffered ``cls_tready``,
 the ports keep at least +5.0 ps of hold at FF (``reg_wdata[9]``), and the
 worst setup paths at SS are +125.6 ps from ``mac_tvalid`` and +187.5 ps to
 ``mac_tready``. Keep the chip's hold margin at the ports as Port budgets
@@ -706,7 +706,7 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 ================================== =================== ===================
-Figure, TT, workload (run r22)     ECO database        Derivative
+Figure, TT, workload (run r23)     ECO database        Derivative
 ================================== =================== ===================
 Power (estimate)                   86.9 mW             87.8 mW
 Clock network                      9.2 mW              9.9 mW
@@ -739,7 +739,7 @@ give each one's place. Every gate input is tied to its group's TIEHI or
 TIELO cell, and every gate output is open. The spare flop is placed as an
 SDFHx2, but the flop is not ``dont_touch``, and the flow's sizing left 47 of
 the 52 at SDFHx1 and 5 at SDFHx2 in the final layout (run r21's netlist,
-rebuilt byte for byte in run r22). It is clocked by ``core_clk`` from the
+rebuilt byte for byte in run r23). It is clocked by ``core_clk`` from the
 tree, with D on the group's TIELO, its scan enable on ``scan_en`` and its
 scan input and output in the chain of its strip.
 
@@ -764,7 +764,7 @@ Views
 
 ``make handoff`` also writes the derivative's views under
 ``build/handoff/compact/``, with the file names and contents of Hand-off
-views, and reads them back. In run r22 it read 64,610 cells and 1,311 ports
+views, and reads them back. In run r23 it read 64,611 cells and 1,311 ports
 in the netlist, and an abstract of 222.966 by 179.010 um. Each timing model
 is written in a session with its own corner alone loaded, from the
 functional constraints without ``set_driving_cell``. The read-back finds
@@ -774,19 +774,13 @@ open, 416 of them the spare gates' outputs.
 Sign-off
 ~~~~~~~~
 
-The derivative of release 1.4 is not signed off. In run r22 it passed 29 of
-its 30 sign-off checks, among them timing, IR drop, DRC on 83 of the die's
-414 windows, LVS, equivalence, coverage and mutants, and failed the
-electrical check. ``cls_tready`` meets logic with no buffer between: its
-pin drives an OR2 (``remap9201``) directly, so the port has no buffer next
-to its pin. The timing above holds with the ``BUFx4_ASAP7_75t_R`` driver of
-Signal pins. The project's checks (``make compact_checks``) passed on the
-layout but for two parts: the equivalence proof and the bad-input test of
-the merge of clock gate copies that precedes it. The merge refuses 81
-copies of the realigner's shift and skid gates, whose enables are the
-complement of another net than their gate's, so neither part reached its
-own test. The sign-off command's own equivalence check of the same netlist
-passed.
+Run r23 signed the derivative off (SIGNOFF PASS, 30 checks) on the updated
+kit, among them timing, IR drop, DRC on 83 of the die's 414 windows, LVS,
+equivalence, coverage, mutants and the electrical check, which finds a
+buffer next to every port pin. The final stage buffers each port that
+repair has left on a logic gate, in the derivative ``cls_tready``. Its project
+checks passed (``make compact_checks``), the equivalence proof of the
+routed netlist against the RTL among them.
 
 Compact derivative with MISS_TUNNEL
 -----------------------------------
@@ -828,7 +822,7 @@ Views, slack and power
 ``make handoff`` writes the level's views under
 ``build/handoff/compact_eco/`` with the file names and contents of Hand-off
 views, and reads them back. Take them together, not mixed with the
-derivative's, since the netlists and layouts differ. In run r22 the
+derivative's, since the netlists and layouts differ. In run r23 the
 read-back found 64,516 cells and 1,311 ports in the netlist and an abstract
 of 222.966 by 179.010 um, the same file byte for byte as the derivative's
 abstract. It finds 594 drivers without parasitics, none with a load, 416 of
@@ -849,12 +843,12 @@ TNS is 0 in every mode and corner. The worst hold path at FF ends at
 ``u_regs/core_address[15]`` from ``reg_addr[15]``, so keep the chip's hold
 margin at the ports as Port budgets says. The worst output path at SS is
 ``cls_tvalid``, from the core reset synchronizer through the gate that holds
-it low in a reset, with +187.4 ps. The sign-off columns come from run r22,
+it low in a reset, with +187.4 ps. The sign-off columns come from run r23,
 and the read-back columns are the layout tool's timing of the views that
-run r22 wrote.
+run r23 wrote.
 
 ================================== =================== ===================
-Figure, TT, workload (run r22)     Derivative          With MISS_TUNNEL
+Figure, TT, workload (run r23)     Derivative          With MISS_TUNNEL
 ================================== =================== ===================
 Power (estimate)                   87.8 mW             86.6 mW
 Current, one and two instances     125.5 mA, 251 mA    123.7 mA, 247 mA
@@ -870,7 +864,7 @@ the clock buffer ``macro_clock_tap8041`` (96.3, 91.3) and VSS at
 and not at the 64x21 as in the derivative. Give the straps there your
 densest feed.
 
-Run r22 signed the level off (SIGNOFF PASS) on the updated kit, with the
+Run r23 signed the level off (SIGNOFF PASS) on the updated kit, with the
 same DRC sampling as the derivative, and its project checks passed (``make
 compact_eco_checks``): no banned instance among 64,507 cells, 4.86% SLVT,
 the macros where the derivative's table has them, the clock targets, the

@@ -686,11 +686,11 @@ and M7 straight to the M6 straps over its M5 straps, and down through ten M5
 to M6 via arrays of each net.
 
 The sign-off run measures the drop with the power of the workload, and its
-figures replace the estimate. For the frozen block the release run r22 gives
+figures replace the estimate. For the frozen block the release run r23 gives
 these, with the macros at 66.7 mW as analysed.
 
 ====== ================ ===============================================
-Rail   Drop (run r22)   Worst point
+Rail   Drop (run r23)   Worst point
 ====== ================ ===============================================
 VDD    9.7 mV (1.39%)   ``u_delay_buffer/u_data1`` (64x256)
 VSS    8.3 mV (1.19%)   ``u_delay_buffer/u_flags`` (64x21)
@@ -987,7 +987,7 @@ Sign-off adds each macro's Liberty power at the grade's clock (1.345 pJ per
 edge is 3.23 mW at 1.2 GHz). The grade's design description
 (``design_fast.json``) gives ``core_clk`` 0.833 ns as period and target, so
 the bench's sustained workload, and with it the activity for power and IR,
-runs at 1.2 GHz (design review, S4). In run r22, the release run of
+runs at 1.2 GHz (design review, S4). In run r23, the release run of
 release 1.4, the grade takes 97.6 mW at TT, 10.3 mW of it in the clock
 network, and the static drop is 1.57% (11.0 mV) on VDD, worst at a delay
 buffer macro, and 1.42% (9.9 mV) on VSS, worst at a repair buffer near the
@@ -1185,7 +1185,7 @@ Cell            Inputs Use in a fix
 =============== ====== =====================================================
 
 That is 11 cells a group and 572 cells in all, 0.9% of the derivative's
-64,601 cells (run r21). The kit has no MUX2, and AOI22 and OAI22 stop at x1, so the group
+64,602 cells (run r23). The kit has no MUX2, and AOI22 and OAI22 stop at x1, so the group
 uses the AO22 with its inverter as the multiplexer. BUFx2 is banned by the
 update, so the buffer is a BUFx4. Gate outputs are left open. Each spare
 flop is clocked by ``core_clk`` from the tree, holds its D low and sits in
@@ -1209,7 +1209,7 @@ straps, to 10.8 um for each net, which gives every M6 strap a feed every
 10.8 um. M7 straps then take about 10% of the M7 tracks. The other layers
 and the macro grids are those of Power grid, and the supply pins are still
 the M9 straps at 21.6 um. With it the block drops 0.92% (6.4 mV) on VDD and
-0.86% (6.0 mV) on VSS (run r22), below the ECO database's figures, so the
+0.86% (6.0 mV) on VSS (run r23), below the ECO database's figures, so the
 chip's grid keeps 2.08% and 2.14% of the shared 3%. The locked limit stays 3% on
 each rail.
 
@@ -1228,23 +1228,21 @@ pairs.
 Results
 ~~~~~~~
 
-Run r22, the release run of release 1.4, gives these figures on the updated
-kit in both modes at SS, TT and FF. The derivative passed 29 of its 30
-sign-off checks there and failed the electrical check, because its
-``cls_tready`` pin drives an OR2 with no buffer between (integration notes,
-Compact derivative), so it is not signed off.
+Run r23, the release run of release 1.4, signed the derivative off
+(SIGNOFF PASS, 30 checks) and gives these figures on the updated kit in
+both modes at SS, TT and FF.
 
 =================================== ======================= =======================
-Figure (run r22)                    Derivative              ECO database
+Figure (run r23)                    Derivative              ECO database
 =================================== ======================= =======================
 Die area                            39,913 um²              48,295 um²
-Setup WNS, func, SS / TT / FF       +90.3 / +246.7 /        +16.8 / +229.2 /
-                                    +298.1 ps               +286.5 ps
+Setup WNS, func, SS / TT / FF       +90.3 / +234.4 /        +16.8 / +229.2 /
+                                    +284.6 ps               +286.5 ps
 Hold WNS, SS / TT / FF              +21.0 / +11.2 / +4.6 ps +13.8 / +9.3 / +2.8 ps
 Power at TT, workload (estimate)    87.8 mW                 86.9 mW
 Clock power at TT                   9.9 mW                  9.2 mW
 Static drop, VDD / VSS              0.92% / 0.86%           1.39% / 1.19%
-Cells                               64,601                  64,149
+Cells                               64,602                  64,149
 SLVT share                          6.54%                   4.68%
 Skew, insertion at SS               37.5 ps, 204.8 to       34.0 ps, 211.0 to
                                     242.4 ps                245.0 ps
