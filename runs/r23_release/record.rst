@@ -62,8 +62,8 @@ Line, branch coverage    531/531,     531/531,     531/531,     531/531,     536
 
 Survivor 94 (the parse tables' served flag) survived every draw and
 survivor 24 (walker level 1's priority) the grade's, as in run r22;
-``make served_check`` and ``make winner_check`` catch them. In the compact
-draws of both compact levels, mutant 11 was not set aside by rule as in
+``make served_check`` and ``make winner_check`` catch them. In the draws of
+both compact levels, mutant 11 was not set aside by rule as in
 run r22, and survived: walker level 2's result gate held open (``extract_valid`` stuck
 at 1 at the enable of ``u_walker.u_level2.u_result_gate.u_icg``), which no
 port shows and ``make result_gate_check`` catches. The derivative's
@@ -73,15 +73,20 @@ merge of the clock gate copies, which run r22 had failed.
 
 The hand-off read-back timed the derivative's views at func setup
 +82.6 / +230.6 / +278.5 ps (SS / TT / FF) and hold +21.5 / +11.2 / +4.5 ps,
-with 64,611 cells and 1,311 ports in the netlist; the other four levels'
-read-back figures equal run r22's.
+with 64,611 cells and 1,311 ports in the netlist. The grade's and the
+MISS_TUNNEL level's read-back figures equal the integration notes' tables.
+The frozen block's func setup read back is +37.1 / +220.6 / +281.2 ps and
+its hold at FF +4.4 ps; the ECO database's +10.5 / +226.4 / +282.0 ps and
++3.0 ps.
 
 CI
 --
 
 ``.ci/run`` on a clean clone of 0491013 with an empty ``HOME`` passed 35 of
 35 checks from 14:14:52 to 14:37:11 (22 minutes 19 seconds), beside the
-release run's level flows and first sign-off runs.
+release run's level flows and first sign-off runs. After this record, on a
+clean clone of d757c34, it passed 35 of 35 from 18:36:13 to 18:54:31 (18
+minutes 18 seconds).
 
 No layout picture is added: the five layouts equal those of run r21's
 records, whose pictures stand.
