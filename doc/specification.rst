@@ -60,8 +60,9 @@ beats of the packet arriving back to back. The stages load
 2 + 12 + 2 + 1 + 3 + 1 + 3 = 24 registers. The window of a packet of two
 or more beats waits one cycle for beat 1, so its first output beat completes
 its handshake in cycle 25, and that of a one-beat packet in cycle 24. These
-figures hold for a packet that follows a gap in the input. A packet directly
-behind another takes at most 26 cycles. The limit is 27 cycles.
+figures hold for a packet that follows a gap in the input, of at least two
+cycles before a one-beat packet. Any other packet takes at most 26 cycles.
+The limit is 27 cycles.
 
 Throughput is one beat per cycle in and out for any mix of packet lengths,
 which is 400GbE line rate for 64-byte packets and for 75 bytes and longer. A
